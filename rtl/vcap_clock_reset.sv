@@ -25,6 +25,10 @@ module vcap_clock_reset (
   output logic core_closing_in_mem,
   output logic core_closing_in_sink,
   output logic core_closed_in_mem,
+  output logic core_closing,
+  output logic vid_closing,
+  output logic mem_closing,
+  output logic sink_closing,
   output logic mem_port_block,
   output logic sink_port_block
 );
@@ -153,10 +157,6 @@ module vcap_clock_reset (
 
   // closing flags and their copies in the neighbouring domains
 
-  logic core_closing;
-  logic vid_closing;
-  logic mem_closing;
-  logic sink_closing;
   logic core_closing_to_vid;
   logic core_closing_to_mem;
   logic core_closing_to_sink;

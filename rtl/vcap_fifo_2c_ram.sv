@@ -2,7 +2,8 @@ module vcap_fifo_2c_ram #(
   parameter int DEPTH_LOG2 = 6,
   parameter int WIDTH = 128,
   parameter int READ_STAGES = 3,
-  parameter int WRITE_STAGES = 2
+  parameter int WRITE_STAGES = 2,
+  parameter int BUFFER = 4
 ) (
   input  logic                write_clock,
   input  logic                write_rst,
@@ -19,7 +20,7 @@ module vcap_fifo_2c_ram #(
 );
 
   localparam int POINTER = DEPTH_LOG2 + 1;
-  localparam int BUFFER = 4;
+  localparam int BUFFER_INDEX = $clog2(BUFFER);
 
   function automatic logic [POINTER-1:0] to_gray(input logic [POINTER-1:0] binary);
     return binary ^ (binary >> 1);
@@ -151,21 +152,21 @@ module vcap_fifo_2c_ram #(
   logic                   read_empty;
   logic                   issue;
   logic                   pop;
-  logic [2:0]             credit_used;
+  logic [BUFFER_INDEX:0]  credit_used;
   logic                   macro_data_valid;
   logic [WIDTH-1:0]       buffer [BUFFER];
-  logic [1:0]             buffer_head;
-  logic [1:0]             buffer_tail;
-  logic [2:0]             buffer_count;
-  logic [2:0]             buffer_count_next;
+  logic [BUFFER_INDEX-1:0] buffer_head;
+  logic [BUFFER_INDEX-1:0] buffer_tail;
+  logic [BUFFER_INDEX:0]  buffer_count;
+  logic [BUFFER_INDEX:0]  buffer_count_next;
   logic [POINTER-1:0]     write_binary_synced;
 
   assign read_active = read_open[READ_STAGES+1];
-  assign issue = read_active & ~read_empty & (credit_used < 3'(BUFFER));
+  assign issue = read_active & ~read_empty & (credit_used < (BUFFER_INDEX+1)'(BUFFER));
   assign pop = read_valid & read_ready;
   assign read_pointer_next = read_pointer + 1'b1;
   assign read_data = buffer[buffer_head];
-  assign buffer_count_next = buffer_count + {2'd0, macro_data_valid} - {2'd0, pop};
+  assign buffer_count_next = buffer_count + (BUFFER_INDEX+1)'(macro_data_valid) - (BUFFER_INDEX+1)'(pop);
 
   always_ff @(posedge read_clock) begin
     if (read_rst) begin
@@ -203,7 +204,7 @@ module vcap_fifo_2c_ram #(
       macro_read_enable <= issue;
       macro_data_valid <= macro_read_enable;
       read_gray <= to_gray(read_pointer);
-      credit_used <= credit_used + {2'd0, issue} - {2'd0, pop};
+      credit_used <= credit_used + (BUFFER_INDEX+1)'(issue) - (BUFFER_INDEX+1)'(pop);
     end
   end
 
@@ -232,7 +233,7 @@ module vcap_fifo_2c_ram #(
         buffer_head <= buffer_head + 1'b1;
       end
       buffer_count <= buffer_count_next;
-      read_valid <= buffer_count_next != 3'd0;
+      read_valid <= buffer_count_next != '0;
     end
   end
 
@@ -244,7 +245,7 @@ module vcap_fifo_2c_ram #(
     if (read_rst) begin
       read_level <= '0;
     end else begin
-      read_level <= write_binary_synced - read_pointer + {{(POINTER-3){1'b0}}, credit_used};
+      read_level <= write_binary_synced - read_pointer + POINTER'(credit_used);
     end
   end
 
