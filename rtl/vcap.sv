@@ -429,7 +429,7 @@ module vcap #(
   logic [42:0]  write_descriptor_read_data;
 
   vcap_fifo_2c_flop #(
-    .DEPTH(16),
+    .DEPTH(8),
     .WIDTH(43),
     .READ_STAGES(3),
     .WRITE_STAGES(3)
@@ -509,7 +509,7 @@ module vcap #(
   );
 
   vcap_fifo_2c_flop #(
-    .DEPTH(16),
+    .DEPTH(8),
     .WIDTH(40),
     .READ_STAGES(3),
     .WRITE_STAGES(3)
