@@ -12,7 +12,7 @@ module vcap_clock_mux (
     .A(test_mode)
   );
 
-  AO22x1_ASAP7_75t_R u_select (
+  AO22x2_ASAP7_75t_R u_select (
     .Y(clock),
     .A1(functional_clock),
     .A2(test_mode_n),

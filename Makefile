@@ -1,0 +1,110 @@
+SHELL := /bin/bash
+BUILD ?= build/flow
+NUM_CORES ?= 6
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+
+RESULTS = $(BUILD)/results/asap7/vcap/base
+STAMPS = $(BUILD)/stamps
+OUTLINE_TCL ?= flow/outline.tcl
+EARLY_ODB ?= $(RESULTS)/3_place.odb
+
+# the platform's list without SDF*, so that repair can size the scan flops, and DFFHQx4, which has no scan
+# twin (the platform overwrites a list set in config.mk)
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(abspath $(BUILD)) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+  OUTLINE_TCL=$(abspath $(OUTLINE_TCL))
+STAGE = STAGE_SETTINGS="$(DONT_USE) $(VERILOG_FILES)" scripts/stage.sh
+
+.PHONY: all synth outline floorplan global_place place cts route final early place_checks check_targets \
+  test signoff model xcheck clean
+
+all: final
+
+# flow stages, each redone when the content of its inputs changes
+synth:
+	$(STAGE) $(STAMPS)/synth $(RESULTS)/1_synth.odb \
+	  "$(ORFS) do-yosys-canonicalize do-yosys do-1_synth" \
+	  $(or $(VERILOG_FILES),rtl) flow/config.mk constraints/vcap_flow.sdc
+
+outline: synth
+	@if [ -f $(OUTLINE_TCL) ]; then \
+	  echo "$(OUTLINE_TCL) is fixed; remove it to size the outline again"; \
+	else \
+	  SYNTH_ODB=$(RESULTS)/1_synth.odb OUTLINE_TCL=$(OUTLINE_TCL) $(OPENROAD) -no_init -exit flow/floorplan.tcl; \
+	fi
+
+floorplan: outline
+	$(STAGE) $(STAMPS)/floorplan $(RESULTS)/2_floorplan.odb \
+	  "$(ORFS) do-floorplan" \
+	  $(STAMPS)/synth $(OUTLINE_TCL) flow/config.mk flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl
+
+global_place: floorplan
+	$(STAGE) $(STAMPS)/global_place $(RESULTS)/3_3_place_gp.odb \
+	  "$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp" \
+	  $(STAMPS)/floorplan flow/config.mk flow/pins.tcl flow/scan_stitch.tcl
+
+place: global_place
+	$(STAGE) $(STAMPS)/place $(RESULTS)/3_place.odb \
+	  "$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc" \
+	  $(STAMPS)/global_place flow/config.mk
+
+cts: place
+	$(STAGE) $(STAMPS)/cts $(RESULTS)/4_cts.odb \
+	  "$(ORFS) do-cts" \
+	  $(STAMPS)/place flow/config.mk flow/post_cts.tcl constraints/vcap_flow.sdc
+
+route: cts
+	$(STAGE) $(STAMPS)/route $(RESULTS)/5_route.odb \
+	  "$(ORFS) do-route" \
+	  $(STAMPS)/cts flow/config.mk
+
+final: route
+	$(STAGE) $(STAMPS)/final $(RESULTS)/6_final.odb \
+	  "$(ORFS) do-finish" \
+	  $(STAMPS)/route flow/config.mk
+
+# checks on the placed design
+place_checks: global_place
+	@for mode in func shift flow; do \
+	  PLACED_ODB=$(RESULTS)/3_3_place_gp.odb MODE_SDC=constraints/vcap_$$mode.sdc \
+	    $(OPENROAD) -no_init -exit flow/placed_checks.tcl > $(BUILD)/placed_checks_$$mode.log 2>&1 & \
+	done; \
+	failed=0; \
+	for job in 1 2 3; do wait -n || failed=1; done; \
+	for mode in func shift flow; do \
+	  log=$(BUILD)/placed_checks_$$mode.log; \
+	  if [ $$failed = 1 ] || grep -E "not found|^Warning: There (is|are)|ERROR" $$log; then failed=1; echo "$$mode: see $$log"; fi; \
+	  tail -1 $$log; \
+	done; \
+	exit $$failed
+
+check_targets:
+	PLACED_ODB=$(EARLY_ODB) FLOW_CONFIG=flow/config.mk $(OPENROAD) -no_init -exit scripts/check_targets.tcl
+
+early:
+	$(SIGNOFF) run signoff/vcap.toml --early $(EARLY_ODB)
+
+# the landing test
+test:
+	$(SIGNOFF) run signoff/vcap.toml --only lock,design,bench
+	$(MAKE) place_checks
+	$(MAKE) early EARLY_ODB=$(RESULTS)/3_3_place_gp.odb
+	$(MAKE) check_targets EARLY_ODB=$(RESULTS)/3_3_place_gp.odb
+
+signoff: final
+	$(SIGNOFF) run signoff/vcap.toml
+	$(MAKE) check_targets EARLY_ODB=$(RESULTS)/3_place.odb
+	$(MAKE) xcheck
+
+model:
+	python3 model/test_model.py
+
+xcheck:
+	scripts/xcheck.sh
+
+clean:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports $(STAMPS)

@@ -1,0 +1,57 @@
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR = $(PROJECT_ROOT)/flow
+
+export DESIGN_NAME = vcap
+export DESIGN_NICKNAME = vcap
+export PLATFORM = asap7
+
+# synthesis
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/vcap_flow.sdc
+export VCAP_SDC = $(SDC_FILE)
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# macros
+export MACRO_NAMES = fakeregfile_64x64 fakeregfile_128x64 fakeram_256x128 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners for repair: the SRAM views are typical only and serve both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# floorplan
+export OUTLINE_TCL ?= $(FLOW_DIR)/outline.tcl
+export DIE_AREA = $(shell sed -n 's/^set die_area {\(.*\)}/\1/p' $(OUTLINE_TCL))
+export CORE_AREA = $(shell sed -n 's/^set core_area {\(.*\)}/\1/p' $(OUTLINE_TCL))
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+# macros are placed by flow/macros.tcl; the macro placer only sees them fixed
+export MACRO_PLACE_HALO = 0 0
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+export SKIP_REPORT_METRICS = 1
