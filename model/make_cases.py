@@ -5,7 +5,7 @@ from pathlib import Path
 
 import vcap_model as model
 
-CW_ENTRIES = 16
+CW_ENTRIES = 8
 SCENE_WIDTH = 3840
 SCENE_HEIGHT = 2160
 AUDIO_HEADERS = (0x00, 0x01, 0x02, 0x03, 0x7F)

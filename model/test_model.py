@@ -3,6 +3,7 @@ import sys
 from pathlib import Path
 
 import vcap_model as model
+from make_cases import CW_ENTRIES
 
 CASE_NAMES = ("workload", "replay", "wide_narrow", "large", "mode_change", "packets", "random_1", "escape_heavy")
 CASE_LIMIT = 2 * 1024 * 1024
@@ -34,7 +35,7 @@ def check_case(path):
         check("make_cases.py" in handle.readline(), "first line does not name the generator")
     check(path.stat().st_size < CASE_LIMIT, "file is {} bytes".format(path.stat().st_size))
     case = model.read_case(path)
-    check(case.cw_entries == 16, "made for CW_ENTRIES {}".format(case.cw_entries))
+    check(case.cw_entries == CW_ENTRIES, "made for CW_ENTRIES {}".format(case.cw_entries))
     errors = model.table_errors(case.tables, case.cw_entries)
     check(not errors, "; ".join(errors))
     for index, frame in enumerate(case.frames):

@@ -1,5 +1,5 @@
 module vcap #(
-  parameter int CW_ENTRIES = 16
+  parameter int CW_ENTRIES = 8
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
