@@ -80,3 +80,11 @@ set_false_path -hold -from [get_clocks mem_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mem_clk]
 set_false_path -hold -from [get_clocks sink_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks sink_clk]
+
+# scan data pins
+# with scan_en held at 0 no scan flop takes SI, so the chain wiring between domains (and through
+# its lockup latches) carries nothing in this mode; shift times these paths on test_clk
+set scan_data_pins [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_data_pins]} {
+  set_false_path -to $scan_data_pins
+}

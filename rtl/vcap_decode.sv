@@ -130,6 +130,9 @@ module vcap_decode
   logic [9:0]          symbol1;
   logic [11:0]         x_count;
   logic [11:0]         y_count;
+  logic                x_at_last;
+  logic                header_refused;
+  logic                y_at_last;
   logic                line_done;
   logic                frame_done;
   logic                select_stall;
@@ -467,6 +470,15 @@ module vcap_decode
   end
 
   // frame sequence
+  // line and frame end flags: the counters move only in SELECT, which always leaves for SHIFT,
+  // so the flags are compared again before the next SELECT
+  always_ff @(posedge clk) begin
+    if (state != SELECT) begin
+      x_at_last <= x_count == last_x;
+      y_at_last <= y_count == last_y;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || frame_abort) begin
       state <= IDLE;
@@ -571,11 +583,11 @@ module vcap_decode
           end else if (!select_stall) begin
             state <= SHIFT;
             if (component[2]) begin
-              if (x_count == last_x) begin
+              if (x_at_last) begin
                 x_count <= '0;
                 y_count <= y_count + 12'd1;
                 line_done <= 1'b1;
-                frame_done <= y_count == last_y;
+                frame_done <= y_at_last;
               end else begin
                 x_count <= x_count + 12'd1;
               end
@@ -740,11 +752,19 @@ module vcap_decode
     end
   end
 
-  // refused headers
+  // refused headers, counted one cycle after the header check
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      header_refused <= 1'b0;
+    end else begin
+      header_refused <= (state == HEADER) && next_valid && !header_ok;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       decode_errors <= '0;
-    end else if ((state == HEADER) && next_valid && !header_ok && (decode_errors != '1)) begin
+    end else if (header_refused && (decode_errors != '1)) begin
       decode_errors <= decode_errors + 32'd1;
     end
   end

@@ -1,0 +1,51 @@
+# Urtica-VCAP
+
+Urtica-VCAP (`vcap`) is the video capture and frame-rate adapter of one channel of an emulator video bridge. It takes four 30-bit pixels per `vid_clk` cycle from an HDMI 2.1 or DisplayPort link layer, compresses them losslessly at one pixel per 1.188 GHz `core_clk` cycle with a median edge predictor and a selective variable-length code, stores whole frames in 128 KB DRAM pages over a 128-bit AXI4 master, and replays the newest complete frame to the emulator on its own `sink_clk`. It is one flat ASAP7 block with 18 SRAM macros, five clocks and two timing modes (`func` and `shift`), built with OpenROAD-flow-scripts and the project's own Tcl hooks.
+
+![placed layout](runs/vcap_place.png)
+
+The picture is the global placement of run r06 (`CW_ENTRIES` = 8): coder line buffers along the north edge toward the west, decoder line buffers along the south edge toward the east, ingress FIFO on the west edge, staging buffers on the east edge, sink FIFO at the southwest and the page lists in the middle of the north half.
+
+**Status: not signed off.** The design has been taken through global placement only. The open items stand in `signoff/pending`; the run records are in `runs/`.
+
+## Targets and measured figures
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Instance count (standard cells after synthesis) | about 50,000 | 73,314 at `CW_ENTRIES` = 8 (90,639 at 16 in the first synthesis) | r05 |
+| Scan flops in 32 chains | at most 500 per chain | 15,341 flops, at most 480 per chain | r05 |
+| Setup at SS, `func`, placed, with OCV and uncertainty | WNS no worse than -42 ps before routing | see `runs/README.rst` | r06 |
+| Setup and hold at SS, TT, FF in both modes | met | not run (no clock tree yet) | |
+| Insertion delay per functional tree | at most 350 ps | not run | |
+| Skew per functional tree | at most 80 ps | not run | |
+| Hold buffers | at most 10% of standard-cell area | not run | |
+| SLVT share of instances | at most 35% | 4.2% after global placement | r04 |
+| Static IR drop per rail | at most 3% | not run | |
+| Utilization | 54% | 51.7% after global placement | r04 |
+| Capture throughput | 1000 pixels per 1000 core cycles | bench not yet passing | |
+| Lost pixels | 0 | bench not yet passing | |
+
+## Building and testing
+
+The test command, which CI runs through `.ci/run`:
+
+    make test
+
+It runs `signoff run signoff/vcap.toml --only lock,design,bench`, the flow through global placement with its own placed checks, `signoff run --early` on the placed database and `scripts/check_targets.tcl`. `make signoff` builds every stage to GDS and runs the whole sign-off and the project's own scripts; `make model` runs the reference model's self-test and `make xcheck` the four-state simulation.
+
+Tools the project needs, all installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog and Python 3. No package is installed by CI.
+
+## Layout of the repository
+
+| Path | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; `vcap.sv` is the top |
+| `models/` | behavioural models of the four SRAM macros, for simulation |
+| `tb/` | self-checking top-level testbench and the four-state check |
+| `model/`, `tests/cases/` | reference model, case generator and the generated cases |
+| `constraints/` | SDC for `func`, `shift` and the flow |
+| `flow/` | flow settings and hooks: floorplan, macros, pins, power grid, scan, clock tree |
+| `scripts/` | the project's own checks and measurements |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `doc/` | specification, interface, integration notes and the design review |
+| `runs/` | run table, run records, layout picture and report excerpts |
