@@ -120,8 +120,10 @@ module vcap_clock_reset (
   assign mem_reset_request = mem_reset_raw & ~test_mode;
   assign sink_reset_request = sink_reset_raw & ~test_mode;
 
-  assign mem_port_block = mem_reset_request;
-  assign sink_port_block = sink_reset_request;
+  // a port stays closed from the pin's fall until its domain's internal reset has ended, so a
+  // short pulse never reopens it ahead of the reset
+  assign mem_port_block = mem_reset_request | mem_closing;
+  assign sink_port_block = sink_reset_request | sink_closing;
 
   // request retiming
 

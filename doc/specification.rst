@@ -1,0 +1,1000 @@
+===========================
+Urtica-VCAP specification
+===========================
+
+Design
+======
+
+Urtica-VCAP (``vcap``) is the video capture and frame-rate adapter of one channel of an
+emulator video bridge. It takes one video stream from an HDMI 2.1 or DisplayPort link layer,
+compresses it losslessly at one pixel per core cycle, keeps whole frames in DRAM pages, and
+replays the newest complete frame to the emulator at the emulator's own frame rate. The bridge
+carries two identical blocks, one per receiver.
+
+The block is one flat layout in ASAP7, named ``vcap`` at every level of the flow and in
+sign-off. It contains 18 SRAM macros and runs in five clocks. The core clock runs at
+1.188 GHz (841.75 ps), which is the pixel rate of 4K120 active video.
+
+Data flow
+---------
+
+Pixels arrive on the west edge, four per ``vid_clk`` cycle, and are written into the ingress
+FIFO together with line markers, a frame marker at each vertical sync and the InfoFrames of the
+vertical blanking. The core reads one pixel per ``core_clk`` cycle, predicts each 10-bit
+component from its left, above and above-left neighbours, and codes the residual with a
+programmable selective code. The packer joins the codes into 128-bit words and the allocator
+gives each word its DRAM address inside a 128 KB page. The words cross to ``mem_clk`` through
+the write staging buffer, and the AXI4 master on the east edge writes them as bursts.
+
+The replay path runs the other way. At each output frame start the reader chooses the newest
+complete frame and has the AXI4 master read it into the read staging buffer. The decoder and
+the inverse predictor rebuild the pixels in ``core_clk`` and write them into the sink FIFO. The
+raster generator on the south edge reads that FIFO in ``sink_clk``, adds syncs and the frame's
+InfoFrames, and drives the emulator cable. Configuration packets from the emulator arrive on
+the south edge in ``sink_clk``.
+
+::
+
+    vid_clk        core_clk                                          mem_clk
+    ingress -> [ingress FIFO] -> unpack -> predict -> encode -> packer -> allocator
+                                           |                               |
+                                    coder line buffer          [write staging] [write desc]
+                                                                           |
+                                                                     AXI4 master <-> DRAM
+                                                                           |
+    sink_clk                                                   [read staging] [read desc]
+    raster <- [sink FIFO] <- reconstruct <- decode <----------------------+
+       |                         |                   reader -> page lists, read descriptors
+    config <-> [config request / response FIFOs] <-> core registers, tables, page lists
+
+Ports, registers and the rules that hold where requests meet are given in the Urtica-VCAP
+interface specification. This document gives the structure, the formats and the derived sizes
+and margins.
+
+Units and pipeline
+==================
+
+====================  =========  ==============================================================
+Unit                  Clock      Function
+====================  =========  ==============================================================
+``vcap_clock_reset``  all        Clock multiplexers for scan shift, reset synchronizers, reset
+                                 status of the neighbouring domains, close and acknowledge
+                                 handshake
+``vcap_ingress``      vid        Input registers, line and frame framing, InfoFrame capture,
+                                 ingress FIFO write side
+``vcap_unpack``       core       Ingress FIFO read side, one pixel per cycle with line and
+                                 frame markers
+``vcap_predict``      core       Coder line buffer, neighbour selection, median edge predictor,
+                                 residual and zigzag mapping
+``vcap_encode``       core       Codeword tables, symbol match, escape and raw field, field
+                                 assembly for one pixel
+``vcap_packer``       core       Table and packet words, bit packing into 128-bit words, line
+                                 alignment, header word
+``vcap_allocator``    core       Page lists, free list, frame slots, in-page count, budget,
+                                 drop decision, write addresses and descriptors
+``vcap_axi_master``   mem        AXI4 write and read bursts, write responses, staging buffer
+                                 sides in ``mem_clk``
+``vcap_reader``       core       Frame choice at each output frame, page chain walk, read
+                                 descriptors, read credits
+``vcap_decode``       core       Header and table load, bit window, codeword match, escape and
+                                 raw field
+``vcap_reconstruct``  core       Decoder line buffer, inverse prediction, sink FIFO write side
+``vcap_raster``       sink       Sink FIFO read side, timing generator, DE and syncs, InfoFrame
+                                 replay, underrun handling
+``vcap_config``       sink,      Packet parser, raster registers, core registers and status,
+                      core       configuration crossing
+====================  =========  ==============================================================
+
+Each unit is instantiated in ``vcap`` as ``u_<unit>`` (``u_ingress``, ``u_unpack`` and so
+on). The two-clock FIFOs of the top level are ``u_ingress_fifo``, ``u_sink_fifo``,
+``u_write_staging``, ``u_read_staging``, ``u_write_descriptors`` and ``u_read_descriptors``.
+The two configuration FIFOs sit inside ``vcap_config`` as ``u_config/u_config_request`` and
+``u_config/u_config_response``.
+
+The capture path has no stall inside a line, where every stage moves one pixel per cycle.
+Only ``vcap_predict`` holds its input, between lines and in blanking, to space the items for
+the stages behind it (section Unpack and pacing). ``vcap_encode`` and ``vcap_packer`` never
+stall. Each stage carries the item kind, the line markers and the packet field through with
+its own delay. The
+pipeline depths are set by the RTL and are not part of the interface. Only the order of items,
+the throughput and the formats below are specified.
+
+Every unit boundary is registered. Macro outputs are registered beside the macro inside the
+wrappers, and macro inputs come from flops. Configuration and table registers feed only the
+logic beside them. The allocator holds the one loop of the design that must close in a single
+cycle: the in-page word count, its carry into the page pointer and the over-budget drop flag
+(section Frame store).
+
+Memories
+========
+
+===================  ==================  =====  ========  =======  ============================
+Use                  Macro               Count  Write     Read     Organisation
+                                                clock     clock
+===================  ==================  =====  ========  =======  ============================
+Ingress FIFO         fakeregfile_64x64   2      vid       core     64 words of 128 bits
+Coder line buffer    fakeram_256x128     4      core      core     1024 words of 4 pixels (4096
+                                                                   pixels)
+Write staging        fakeregfile_128x64  2      core      mem      128 words of 128 bits
+Read staging         fakeregfile_128x64  2      mem       core     128 words of 128 bits
+Decoder line buffer  fakeram_256x128     4      core      core     1024 words of 4 pixels
+Sink FIFO            fakeregfile_64x64   2      core      sink     64 words of 128 bits
+Page lists           fakeram7_256x32     2      core      core     512 link entries of 32 bits
+===================  ==================  =====  ========  =======  ============================
+
+Every macro sits behind a synthesizable wrapper, and only the wrappers instantiate kit cells or
+macros.
+
++--------------------------+----------------------------------------------------------------------+
+| Wrapper                  | Contents                                                             |
++==========================+======================================================================+
+| ``vcap_sram_line``       | 1024 x 120 single port from four fakeram_256x128 (``u_bank0`` to     |
+|                          | ``u_bank3``, bank = address[9:8]). Read data is valid two cycles     |
+|                          | after the request. Bits 127:120 are tied to 0.                       |
++--------------------------+----------------------------------------------------------------------+
+| ``vcap_sram_link``       | 512 x 32 single port from two fakeram7_256x32 (``u_bank0``,          |
+|                          | ``u_bank1``). Read data is valid two cycles after the request.       |
++--------------------------+----------------------------------------------------------------------+
+| ``vcap_rf_64x128``,      | Two register files side by side (``u_low``, ``u_high``) with masks   |
+| ``vcap_rf_128x128``      | tied to ones. Read data comes one read-clock cycle after the         |
+|                          | request, straight from the macro.                                    |
++--------------------------+----------------------------------------------------------------------+
+| ``vcap_fifo_2c_ram``     | Two-clock FIFO over a register file wrapper, with Gray pointers and  |
+|                          | a show-ahead read side. The registered macro output fills a          |
+|                          | read-ahead buffer of two words (ingress, read staging and sink       |
+|                          | FIFOs) or four words (write staging, which the AXI4 master reads at  |
+|                          | one beat per ``mem_clk`` cycle).                                     |
++--------------------------+----------------------------------------------------------------------+
+| ``vcap_fifo_2c_flop``    | Two-clock FIFO in flops with a two-word read-ahead buffer. The       |
+|                          | descriptor FIFOs have 8 entries and the configuration FIFOs 4.       |
++--------------------------+----------------------------------------------------------------------+
+| ``vcap_gray_count_sync`` | Gray-coded event counter synchronized into another domain (write     |
+|                          | completions).                                                        |
++--------------------------+----------------------------------------------------------------------+
+| ``vcap_sync``,           | Synchronizers of 2 or 3 stages.                                      |
+| ``vcap_reset_sync``      |                                                                      |
++--------------------------+----------------------------------------------------------------------+
+| ``vcap_clock_mux``,      | Clock multiplexer (INVx1 and AO22x2), ICG clock gate, scan output    |
+| ``vcap_clock_gate``,     | gate (AND2x2).                                                       |
+| ``vcap_scan_out_gate``   |                                                                      |
++--------------------------+----------------------------------------------------------------------+
+
+A write to a register file replaces the word. The kit's own models of the two-clock register
+files OR the data in, so the project keeps its own models with the LEF's pin names for
+simulation. A read and a write of the same register-file address on concurrent edges may return
+the old or the new word, and the FIFO logic never issues them.
+
+Each line buffer is read once and written once per four pixels, so a single port at one
+access per cycle has twice the bandwidth that is needed.
+
+The macros are supplied with typical-corner timing views only (218 ps clock to output, 50 ps
+setup and 50 ps hold at 0.7 V and 25 C). Every figure below that rests on these views is an
+estimate.
+
+Clocks and modes
+================
+
+========  ==============  =========  ============  ===========  ===============================
+Clock     Source          Period     Setup         Hold         Contents
+                                     uncertainty   uncertainty
+========  ==============  =========  ============  ===========  ===============================
+core_clk  PLL             841.75 ps  25 ps         8 ps         Everything between the four
+                                                                FIFO macros
+vid_clk   link layer      3367 ps    101 ps        8 ps         Ingress registers, packet
+                                                                capture, ingress FIFO write
+                                                                side
+mem_clk   DRAM            1000 ps    25 ps         8 ps         AXI4 master, staging and
+          controller                                            descriptor FIFO sides
+sink_clk  emulator cable  10000 ps   300 ps        8 ps         Raster, sink FIFO read side,
+                                                                configuration front end
+test_clk  test pin        10000 ps   300 ps        8 ps         Every flop in scan shift
+========  ==============  =========  ============  ===========  ===============================
+
+The four functional clocks are mutually asynchronous. Each passes through one clock
+multiplexer beside its pin (``u_core_clock_mux``, ``u_vid_clock_mux``, ``u_mem_clock_mux``,
+``u_sink_clock_mux`` in ``vcap_clock_reset``), which selects ``test_clk`` when ``test_mode``
+is 1::
+
+    clock_out = clock_function & ~test_mode | test_clk & test_mode
+
+The multiplexer outputs ``core_clock``, ``vid_clock``, ``mem_clock`` and ``sink_clock`` are the
+clocks that every unit uses. The tables and register files that load rarely have ICG clock
+gates, whose test enable is ``scan_en``.
+
+There are two timing modes. In ``func`` (test_mode = 0, scan_en = 0) each domain runs on its
+own clock. In ``shift`` (test_mode = 1, scan_en = 1) every domain runs on ``test_clk``. Scan
+capture is not a timing mode. The SDC uses ps and fF, as the ASAP7 libraries do, and the SDC
+clock names are the port names.
+
+Crossings use two-flop synchronizers into ``vid_clk`` and ``sink_clk`` and three-flop
+synchronizers into ``core_clk`` and ``mem_clk``. Multi-bit values cross only as Gray-coded FIFO
+pointers, as Gray-coded counts, or as data held stable under a synchronized request.
+
+Resets
+======
+
+Each domain has its own active-low reset pin (``core_rst_n``, ``vid_rst_n``, ``mem_rst_n``,
+``sink_rst_n``). Inside, every domain has one synchronous active-high reset (``core_rst``,
+``vid_rst``, ``mem_rst``, ``sink_rst``), which reaches every unit as ``rst``. Every control flop
+is reset, and datapath registers that need no reset value may stay unreset. No ASAP7 scan flop
+has an asynchronous reset, so the only flops with one are the reset synchronizers, and they
+are the only flops without scan.
+
+Synchronizer and port block
+---------------------------
+
+For each domain X, ``vcap_reset_sync`` (DFFASRHQNx1 cells, three stages for core and mem, two
+for vid and sink) turns the pin into ``X_reset_request``, which asserts asynchronously and
+releases synchronously. In test_mode the request is held inactive after the synchronizer.
+
+The request gates X's own handshake outputs after their flops as ``X_port_block``. A port
+therefore stops accepting in the cycle in which the pin falls, before any synchronous reset has
+taken effect. Two ordinary flops re-time the request into ``X_request_q``, which is clean in
+X's clock. A pending flag in X is set by ``X_request_q`` and cleared only once ``X_rst`` has
+been applied, so a pin pulse shorter than the handshake still gives a complete reset.
+
+Close and acknowledge
+---------------------
+
+A domain starts its internal reset only after every neighbour has closed the ports and FIFO
+sides that face it. The neighbours are core and vid, core and mem, and core and sink, so vid,
+mem and sink each have the core as their only neighbour. The handshake of domain X with a
+neighbour Y is:
+
+#. X raises the flop ``X_closing`` while ``X_request_q``, the pending flag or ``X_rst`` is
+   high. It falls one cycle after the internal reset ends.
+#. Y synchronizes ``X_closing`` (two stages into vid and sink, three into core and mem) and
+   re-times it with two more flops into ``X_closing_in_Y``. While it is high, Y closes every
+   port and FIFO side that faces X.
+#. Y answers with the flop ``Y_ack_X``, which is ``X_closing_in_Y`` taken while Y is quiet for
+   X or committed to its own reset. Every domain is quiet at once except mem for core. The
+   AXI4 master is quiet when nothing that it has issued is still owed on any channel: no
+   address waiting for acceptance, no W beat, no read beat and no write response.
+#. X synchronizes every neighbour's acknowledge with the same stage counts. ``X_rst`` is set
+   when the request is held, ``X_closing`` has been high for a minimum number of X's own
+   cycles and every acknowledge is seen. It lasts at least two cycles and clears once both
+   ``X_request_q`` and the pending flag are low.
+
+======  ================  ==============================================================
+Domain  Minimum closing   Longest round trip at the nominal periods
+        (own cycles)
+======  ================  ==============================================================
+core    64                Through sink: 5 sink_clk and 3 core_clk cycles, about 62
+                          core_clk cycles
+mem     12                Through core: 6 core_clk and 3 mem_clk cycles, about 8 mem_clk
+                          cycles
+vid     6                 Through core: 6 core_clk and 2 vid_clk cycles, about 4 vid_clk
+                          cycles
+sink    4                 Through core: 6 core_clk and 2 sink_clk cycles, about 3
+                          sink_clk cycles
+======  ================  ==============================================================
+
+Each minimum count is longer than the round trip of the closing flag through the slowest
+neighbour and back, so every acknowledge seen after it answers the present closing, and an
+acknowledge left high from a previous reset is never taken for a new one. The counts rest on
+the nominal clock periods (section Known weaknesses).
+
+The core's internal reset therefore starts only after vid, mem and sink have closed their
+core-facing sides and the AXI4 master is quiet. The other domains learn of a core reset from
+``core_closing``, which covers the whole of ``core_rst``, and not from the pin. A domain that is
+committed to its own reset acknowledges at once, so two domains reset together never wait on
+each other. Every clock must run for a reset to complete, because each step is a flop in its
+own domain.
+
+Port gating
+-----------
+
++-------------------------------------+------------------------------------------------------+
+| Output                              | Gated by                                             |
++=====================================+======================================================+
+| axi_awvalid, axi_wvalid,            | ``mem_port_block`` only                              |
+| axi_arvalid, axi_bready, axi_rready |                                                      |
++-------------------------------------+------------------------------------------------------+
+| cfg_rx_rdy                          | ``sink_port_block`` and ``core_closing_in_sink``,    |
+|                                     | and low until both have been inactive for one        |
+|                                     | sink_clk cycle                                       |
++-------------------------------------+------------------------------------------------------+
+| cfg_tx_vld                          | ``sink_port_block``                                  |
++-------------------------------------+------------------------------------------------------+
+| snk_* (no handshake)                | driven to 0 during a sink reset                      |
++-------------------------------------+------------------------------------------------------+
+
+The AXI4 outputs are not gated by a core reset. The master needs its handshakes to finish the
+bursts that it has already issued, and the DRAM controller would see a broken burst otherwise.
+The ingress has no handshake. While vid is in reset or ``core_closing_in_vid`` is high, the
+ingress writes nothing into the FIFO, and afterwards it starts again at the next rising edge of
+``vid_vs``. No ABORT word is written for a reset.
+
+Outcome of each reset alone
+---------------------------
+
+=====  ========================================================================================
+Reset  Outcome
+=====  ========================================================================================
+vid    The ingress and the write side of the ingress FIFO are reset. The core sees
+       ``vid_closing_in_core``, empties its read side and drops the frame in capture, which
+       DROP_MALFORMED counts. Its header is not written and its pages return to the free list.
+core   After the handshake, the page pool registers, tables, frame slots, registers, counters
+       and every core-side FIFO pointer are cleared. Before the handshake completes, the AXI4
+       master stops issuing addresses, finishes every issued write burst from the write staging
+       buffer, waits for the write response of each, and accepts and discards the R beats of
+       every issued read. The staging buffers and descriptor FIFOs are then cleared on both
+       sides. A configuration read pending toward the core is answered with an error response.
+       The sink FIFO is emptied, so the raster sees no frame information and sends black
+       frames.
+mem    The AXI4 outputs drop at once and the master forgets every outstanding burst. The core
+       drops every frame that is not complete. The frame in capture counts in DROP_STAGING, and
+       frames awaiting their write responses return their pages without a count. The frame
+       being read is aborted, the decoder stops, the sink FIFO gets no more of it, and the
+       raster sends the rest of that frame black as an underrun. Every completion count from
+       before the reset is discarded. The reader starts again at the next output frame.
+       ``mem_rst_n`` also resets the controller's port, so no response of an earlier burst
+       arrives after the reset.
+sink   The raster and the configuration front end restart. The configuration FIFOs are emptied
+       on both sides, and a configuration packet in progress is lost. The reader aborts the
+       current output frame and forgets every output frame start until ``sink_closing_in_core``
+       has fallen.
+=====  ========================================================================================
+
+Capture path
+============
+
+Ingress
+-------
+
+Every ``vid_*`` input is registered at the west edge. A line is a run of cycles with
+``vid_de`` = 1, and one cycle of look-ahead marks its first and last word. A frame starts at
+each rising edge of ``vid_vs``. The ingress writes 128-bit words into the ingress FIFO, with the
+kind in bits [127:126].
+
+=============  ================================================================================
+Kind           Contents
+=============  ================================================================================
+0 PIXELS       [119:0] four pixels (pixel k at [30k+29:30k], k = 0 leftmost), [120] start of
+               line, [121] end of line
+1 PACKET       [95:0] three packet words (word j at [32j+31:32j], j = 0 first in time), [97:96]
+               group index 0, 1 or 2 within the packet
+2 FRAME_START  Written at each rising edge of vid_vs. [0] = 1 when the previous frame was
+               damaged at the ingress, so the core drops that frame if it is still open.
+3 ABORT        The ingress lost a pixel word for want of room, and the core drops the frame in
+               capture.
+=============  ================================================================================
+
+Only InfoFrames are kept. A packet is an InfoFrame when bit 7 of HB0 (bits [7:0] of its first
+word) is set. Audio, clock regeneration and null packets are discarded. A packet is committed
+one cycle after its ninth word, and an InfoFrame committed between the frame start and the
+first active pixel is kept, at most eight per frame. The ninth and later are dropped and
+counted (``pkt_overflow``), and so are InfoFrames committed after the first active line has
+started (``pkt_late``). A packet of more or fewer than nine words is discarded and counted
+(``pkt_malformed``).
+
+A kept packet is written as three FIFO words, which take priority over pixels. A kept packet
+must therefore end at least three ``vid_clk`` cycles before the first active pixel of its
+frame, or a pixel word finds the FIFO busy and is lost.
+
+When the FIFO cannot take a pixel word, the word is lost and an ABORT word follows as soon as
+there is room. ``lost_pixels`` is a 16-bit counter. It adds 4 per lost word through a backlog,
+one step per ``vid_clk`` cycle, so that its Gray-coded copy changes by one at a time. The packet
+counters ``pkt_overflow``, ``pkt_late`` and ``pkt_malformed`` have 8 bits. All four saturate and
+reach the core as Gray-coded values.
+
+Unpack and pacing
+-----------------
+
+``vcap_unpack`` reads the FIFO with a show-ahead read side and presents one item per cycle:
+a pixel, a packet group, a frame start or an abort. Once a line has started, unpack delivers
+one pixel in every core cycle. Words arrive at exactly the rate at which they are used, so
+unpack starts a line only when two more of its words are already counted in the FIFO, which
+covers the macro read latency and the Gray-pointer delay for the rest of the line. A line
+start waits at most 12 cycles for them, and a line of one word starts at once. On
+``vid_closing_in_core`` unpack empties its word register and sends an abort item if a frame is
+open.
+
+``vcap_predict`` is the only stage that holds its input, and only for a non-pixel item or the
+first pixel of a line. It spaces the items so that the encoder and the packer never need to
+stall:
+
+- after a frame start, ``pixel_ready`` can stay low for up to 48 cycles, which leaves room for
+  the header word, the packer's ``frame_begin`` and up to 27 table words,
+- non-pixel items are at least 8 cycles apart, so every later stage keeps a packet group in
+  one register,
+- a line start waits 4 cycles after a line end, so the last line-buffer write is done before
+  the next line reads.
+
+Prediction
+----------
+
+Each component is predicted with the median edge detector. With a = left, b = above,
+c = above-left and x = current (10-bit unsigned), and neighbours outside the frame taken as 0
+(line 0 has b = c = 0, the first pixel of a line has a = c = 0)::
+
+    pred     = (c >= max(a,b)) ? min(a,b) : (c <= min(a,b)) ? max(a,b) : a + b - c
+    residual = (x - pred) mod 1024, taken as signed s in [-512, 511]
+    symbol   = (s >= 0) ? 2*s : -2*s - 1
+
+The symbol is 10 bits (0 to 1023). The coder line buffer keeps the previous line, four pixels
+per 120-bit word at word x/4.
+
+Selective code
+--------------
+
+Each component c (0, 1, 2) has a table of ``CW_ENTRIES`` entries and one escape entry. An entry
+holds a symbol (10 bits), a code (12 bits) and a length (4 bits, 0 for an unused entry, else 1
+to 12). The code is the ``length`` low bits of ``code``, sent most significant bit first.
+
+A symbol that equals the symbol of a used entry is sent as the code of the lowest-index such
+entry. Any other symbol is sent as the escape code followed by the 10 symbol bits, most
+significant first. A pixel is sent as component 0, then 1, then 2, and takes at most
+3 x (12 + 10) = 66 bits.
+
+Only a few frequent symbols get codewords, and every other symbol is sent unencoded behind one
+shared codeword. This is the selective coding described in *Test-Data Compression Based on
+Variable-to-Variable Huffman Encoding with Codeword Reusability*, section II (Motivation),
+where only the most frequent blocks are encoded, and section III-A (Encoding Method), where
+the parts that remain unencoded are embedded raw behind a separate codeword. Here the blocks
+are the fixed 10-bit residual symbols, and the escape codeword is one entry of the table.
+
+Decoding tries the used entries in index order, then the escape, and the first whose code
+equals the next ``length`` bits wins. The tables must be prefix-free for decoding to be exact,
+and the configuration writes them so. Length-limited Huffman codes over the symbol counts,
+with the escape's weight taken as the count of every symbol left out, satisfy this.
+
+The encoder tables are configuration registers in ``vcap_encode``. They are written only while
+capture is disabled, and a write during capture is refused and counted. The match is one
+comparator per entry and component followed by a priority select, so its depth grows with
+``CW_ENTRIES`` but the throughput does not.
+
+Packer
+------
+
+The packer receives one code field of 0 to 66 bits per cycle, left aligned, and packs it from
+bit 127 of each word downward. The shift of up to 66 bits into the 128-bit window is split over
+pipeline stages. At most one word leaves per cycle, because a field of at most 66 bits can
+complete at most one 128-bit word. At the end of a line the last word is completed with zeros,
+so every line starts on a new word.
+
+After a frame start the packer first emits the table words, read from ``vcap_encode`` through
+its table-word port, then one packet slot for each packet group as it arrives, then the coded
+lines. The end of a frame is known only at the next frame start, so the header word is emitted
+then, last of the frame, with the measured width, height, packet count and size. The packer
+never stalls.
+
+Bitstream and frame layout
+==========================
+
+A frame occupies consecutive 128-bit words from word offset 0 in its first page::
+
+    TW           = ceil((CW_ENTRIES + 1) / 4)
+    HEADER_WORDS = 1 + 3*TW + 24
+
+===================  ==========================================================================
+Word offset          Contents
+===================  ==========================================================================
+0                    Header word. It is reserved at the frame start and written after the last
+                     line.
+1 to 3*TW            Tables. Entry e of component c is in word 1 + c*TW + e/4, bits
+                     [32*(e%4)+31 : 32*(e%4)]. Entry index CW_ENTRIES is the escape.
+1+3*TW to 1+3*TW+23  Eight packet slots of three words. Group j of slot s is in word 1 + 3*TW +
+                     3s + j, bits [95:0] as in the FIFO word, bits [127:96] = 0.
+HEADER_WORDS onward  Coded lines in order, each starting on a new word.
+===================  ==========================================================================
+
+==========  ==  ============  ===========
+CW_ENTRIES  TW  HEADER_WORDS  Table words
+==========  ==  ============  ===========
+8           3   34            9
+16          5   40            15
+32          9   52            27
+==========  ==  ============  ===========
+
+The block is built with ``CW_ENTRIES`` = 8 (section Area and outline).
+
+A table entry word holds [9:0] symbol, [21:10] code, [25:22] length, and 0 in [31:26]. The
+escape entry has symbol 0. Unused packet slots are not written, so their DRAM content is stale,
+and the decoder ignores slots at or beyond the packet count.
+
+Header word
+-----------
+
+========  ===========================================================
+Bits      Field
+========  ===========================================================
+[12:0]    Width in pixels (the pixels of the first line)
+[25:13]   Height in lines
+[29:26]   Packet count, 0 to 8
+[31:30]   0
+[63:32]   Frame size in words, HEADER_WORDS plus the coded-line words
+[71:64]   CW_ENTRIES
+[79:72]   Format version, 1
+[127:80]  0
+========  ===========================================================
+
+The width is a multiple of 4 from 4 to 4096, and the height is 1 to 4095. A frame whose lines
+differ in width, or that has no line or more than 4095 lines, is dropped as malformed.
+
+Frame store
+===========
+
+Pages and addresses
+-------------------
+
+A page is 128 KB, 8192 words of 16 bytes. The DRAM byte address of a word is::
+
+    address[39:0] = {page_base[39:17], offset_in_page[12:0], 4'b0}
+
+Header-area words all lie in the first page of the frame. Coded-line words follow
+sequentially from HEADER_WORDS and carry into the next page after offset 8191.
+
+Page lists
+----------
+
+The page lists are 512 link entries in ``vcap_sram_link``, one per page, each
+{next[8:0] at [31:23], base[39:17] at [22:0]}. Configuration writes the pool before capture is
+enabled. The free pages form one linked list with the registers FREE_HEAD, FREE_TAIL and
+FREE_COUNT (the number of pages in the list, 0 for an empty list).
+
+A frame in capture takes pages from the head in list order, so its own chain is already linked
+and capture never writes the lists. A freed frame is appended to the tail with one write (the
+tail's next field becomes the frame's first page, and the frame's last page becomes the tail).
+A dropped frame returns its pages by moving the head back to the frame's first page.
+
+The single list port serves, in fixed priority, configuration writes (only with capture
+disabled), appends, the allocator's fetch of the head entry, its fetch of the tail entry and
+the reader's link reads. A fetch waits for its data before it asks again, appends are at most
+one per freed frame, and configuration words arrive at the ``sink_clk`` rate, so the reader is
+never held for long.
+
+Address loop and the tail rule
+------------------------------
+
+The in-page word count, its carry into the page pointer and the over-budget drop flag settle in
+one ``core_clk`` cycle, because the packer's next address depends on them. The allocator holds
+the next page in a register, read from the lists soon after each carry. The budget is a down
+counter whose zero and terminal-count flags are registered one cycle ahead. The loop is then an
+increment, a select and a flop.
+
+A link entry read from the tail page is not valid, because the tail's next field is left over
+from an earlier chain. While the current page is the tail, the next-page register stays
+invalid until an append writes the tail's entry, and that append loads the appended frame's
+first page into the next-page register in the same cycle. A drop reloads the next-page register
+from the lists. A carry with an invalid next-page register drops the frame (``drop_no_page``).
+An append waits in a cycle that can take a page (a frame start or a carry), in the cycle that
+returns a dropped frame and in a cycle with a configuration write of the pool, so no cycle
+combines two changes of the free list.
+
+Frame slots
+-----------
+
+Four slots hold each frame's state, first and second page, last page, page count and word
+count. Width and height are not kept, because they travel in the header word.
+
+=========  ============================================================================
+State      Meaning
+=========  ============================================================================
+FREE       Available for a new frame
+CAPTURING  Words are being written
+AWAITING   Every word has been issued, the write response of the header word is awaited
+COMPLETE   Stored and available to the reader
+READING    Held by the reader for the current output frame
+RELEASING  Queued for freeing. Its pages are appended to the free list in a later
+           cycle.
+=========  ============================================================================
+
+One slot-state unit applies three events in a fixed order within a cycle:
+
+#. Write completion. The oldest AWAITING slot becomes COMPLETE and is the newest complete
+   frame. Any older COMPLETE slot that the reader does not hold is queued for freeing.
+#. The reader's choice. The newest COMPLETE slot becomes READING.
+#. The reader's release. The READING slot is freed, unless it is still the newest complete
+   frame, in which case it returns to COMPLETE.
+
+The reader's hold is taken before any free is decided. Frees are queued, and one append is made
+per cycle. The newest complete frame is never freed. A frame completes only when the AXI4
+master has received the write response of its last burst, which is the write of its header
+word.
+
+Admission, budget and drops
+---------------------------
+
+Capture enable (CTRL[0]) is sampled at each frame start. With it off, the frame is skipped,
+which is not a drop. A frame is taken only if a slot is free and a valid page is available. The
+frame budget (FRAME_BUDGET, in words) is loaded at the frame start. The word count charged
+against it is HEADER_WORDS plus the coded-line words, and a budget below HEADER_WORDS drops the
+frame at its start.
+
+==============  ===============================================================================
+Counter         Cause of the drop
+==============  ===============================================================================
+DROP_BUDGET     The frame's word count would pass the budget, or the budget is below
+                HEADER_WORDS at the frame start
+DROP_NO_PAGE    No free slot or no valid page at the frame start, or no valid next page at a
+                carry
+DROP_STAGING    A word arrives while the write staging buffer holds more than 124 of its 128
+                words or while descriptors wait to enter the write descriptor FIFO, or the mem
+                domain closes during the frame or at its start
+DROP_MALFORMED  ABORT word, damaged FRAME_START, lines of different widths, no line, more than
+                4095 lines, or a vid closing during the frame
+==============  ===============================================================================
+
+The staging limit of 124 words covers the level's lag of two cycles behind the write pointer
+and the two pushes in flight. After a drop, capture discards words until the next frame start,
+and the frame's pages return to the free list. Frames that await their write responses when
+the mem domain closes are freed without a count.
+
+Bursts and descriptors
+----------------------
+
+A burst covers consecutive offsets, at most 16 beats. It ends at every 16-word boundary, at a
+page change, at a non-sequential word and at the end of the frame. A burst never crosses a
+256-byte boundary and so never crosses a 4 KB boundary. A write descriptor is pushed only when
+every word of its burst is in the write staging buffer. The header word is a one-beat burst
+marked last-of-frame and is pushed last.
+
+=======  ==========================  =========================
+Bits     Write descriptor (43 bits)  Read descriptor (40 bits)
+=======  ==========================  =========================
+[35:0]   address[39:4]               address[39:4]
+[39:36]  length - 1                  length - 1
+[40]     last of frame
+[41]     discard
+[42]     0
+=======  ==========================  =========================
+
+The write and read descriptor FIFOs have 8 entries each. The 128-word staging buffers hold at
+most eight full 16-beat bursts, so more entries would rarely be used, and the design must stay
+below the 16,000 flops that the scan chains can hold (section Scan and test).
+
+A drop in the middle of a burst leaves words in the staging buffer without a descriptor. The
+allocator closes them with a descriptor marked discard, pushed as soon as the descriptor FIFO
+has room and before any new word, and the master pops and discards those words without AXI4
+traffic.
+
+The master counts the write responses of last-of-frame bursts in a Gray-coded counter, which
+the allocator synchronizes with three stages and matches in order to the AWAITING slots.
+
+Replay path
+===========
+
+Reader
+------
+
+At each output frame start the raster toggles ``frame_start_toggle``, which the reader
+synchronizes with three stages. The reader first waits until the decoder has popped every word
+that the reader asked for, which is when all 128 read credits are back. It then releases the
+frame that it held, and two cycles later it chooses the newest complete frame. The slot unit
+has then taken the release, so a held frame that is still the newest can be chosen again.
+
+With a frame, the reader walks the chain through link reads and pushes read descriptors for
+the frame's words from offset 0. Read bursts are aligned to 16 words and never cross a page. A
+descriptor is pushed only when the read staging buffer has room for the whole burst, kept as a
+credit counter of 128 words that the decoder's pops return. The reader tells the decoder that a
+frame is coming (``frame_go``) or that there is none (``frame_none``). It sends
+``frame_abort`` when an output frame start finds the walk of the previous frame unfinished, and
+on a mem or a sink closing. While the sink is closing, output frame starts are forgotten.
+
+AXI4 master
+-----------
+
+The master pops a write descriptor, whose data is already in the staging buffer, and sends the
+address and the beats. The beats may go out before the address is accepted. A write response
+other than OKAY is counted, and the frame still completes. For a read it pops a read
+descriptor, sends the address, and writes the R beats into the read staging buffer, where the
+reader has reserved room. Read beats with a response other than OKAY are counted one by one. At
+most four write bursts and four read bursts are outstanding. The ready inputs reach only the
+load selects of the output and skid registers.
+
+Decoder
+-------
+
+The decoder pops words from the read staging buffer in frame order. The header word gives
+width, height, packet count and size. The decoder refuses a header whose format version is not
+1, whose CW_ENTRIES is not the block's own, or whose width (a multiple of 4 from 4 to 4096),
+height (1 to 4095), packet count (0 to 8) or size (more than HEADER_WORDS) is out of range.
+DECODE_ERRORS counts a refused header, the frame is treated as none, and its words are popped
+and discarded. Otherwise the table words load the decoder's own table registers, the packet
+slots become packet groups for the sink FIFO, and then the lines are decoded, ``width`` pixels
+per line, each line from a new word. A codeword that matches no used entry decodes as an escape
+and is not counted.
+
+The decoder takes exactly two cycles per codeword, with the raw field after an escape, so a
+pixel takes six cycles and a line start adds two.
+
+Reconstruct
+-----------
+
+``vcap_reconstruct`` applies the inverse prediction with its own decoder line buffer and writes
+the sink FIFO. It flushes on the reader's ``frame_abort``.
+
+==============  ===============================================================================
+Sink FIFO kind  Contents
+==============  ===============================================================================
+0 PIXELS        [119:0] four pixels, [120] start of line, [121] end of line, [122] last word of
+                the frame
+1 PACKET        As the ingress PACKET word
+2 FRAME_INFO    [12:0] width, [25:13] height, [26] none. The first word of every output frame,
+                sent in answer to each output frame start.
+==============  ===============================================================================
+
+Raster
+======
+
+The raster generates the output timing from its ``sink_clk`` registers, which it takes at each
+output frame start. A line is sync, back porch, active and front porch cycles, and a frame is
+sync, back porch, active and front porch lines. An output frame starts at the first line of
+vertical sync, and at that point the raster signals the core. It then expects a FRAME_INFO
+word, then the packets, then the pixels. The packets are replayed on ``snk_pkt_*`` during the
+vertical blanking before the first active line, nine words each with sop on the first. A packet
+starts only when all three of its words are in the sink FIFO, so its nine words leave back to
+back.
+
+A frame that fits in the active area is shown at the top left and padded with black. A frame
+that is wider or taller than the active area is not shown. Coded lines carry no length and
+cannot be cropped without decoding them, so the raster drains the frame's words, sends a black
+frame and counts it (BLACK_OVERSIZE). With ``none``, or with no FRAME_INFO by the first active
+line, the frame is black (BLACK_NONE), and frame information that arrives later is drained with
+its frame. A sink FIFO underrun when a pixel is needed turns the rest of the frame black,
+UNDERRUNS counts it, the frame's remaining words are drained up to its last word, and the next
+frame starts clean. Black frames carry no InfoFrames. A disabled raster stops at the end of the
+current frame and then discards every word that reaches the sink FIFO.
+
+Configuration
+=============
+
+Configuration packets on ``cfg_rx`` carry a header word (operation, word count, register
+address) and data words. The port block reaches the front end's flops only through a
+synchronizer, so the front end holds each received word for four ``sink_clk`` cycles before it
+acts on it, and a word taken in that window is dropped with the reset. Its receive buffer holds
+four words, which limits ``cfg_rx`` to four words in five cycles.
+
+Writes reach the raster registers in ``sink_clk`` directly, and reach the core registers,
+tables and page lists through ``u_config/u_config_request``, a two-clock flop FIFO of four
+entries of {write, address, data}. Read data returns through ``u_config/u_config_response``,
+also of four entries, and every response leaves on ``cfg_tx`` in request order. Tables, page
+lists and the free-list registers are written only while capture is disabled, and LINK and
+TABLE are write-only. The packet format, the register map and the status counters are given in
+the interface specification, section Configuration.
+
+Scan and test
+=============
+
+Every flop except the reset synchronizers is a scan flop. There are 32 chains of at most 500
+flops, with scan ports on the north edge, so the design must stay below 16,000 flops. Chains
+are formed domain by domain in placement order and shared out by size, so that no chain changes
+clock tree and no lockup latch is needed. Only where that would leave a chain over 500 flops do
+chains run through the domains in turn, with a negative-level lockup latch (DLLx1) at each
+change of tree. Every clock gate is an ICG cell whose test enable is ``scan_en``. No chain ends
+on a flop that samples another domain.
+
+In the RTL each scan output is ``scan_out[i] = scan_en & scan_in[i]`` through one
+``vcap_scan_out_gate`` per bit, so it is constant in ``func``. The scan stitching later puts
+chain i between ``scan_in[i]`` and the gate's input, and nothing else reads ``scan_in``. Scan
+is inserted after floorplanning by the project's own scripts, because the flow's scan
+replacement does not work on ASAP7.
+
+Floorplan
+=========
+
+The outline is 1.2 wide to 1 high, sized for 54% utilization of standard cells and macros,
+and fixed at RTL freeze. The die is 258.768 x 216.540 um and the core 253.368 x 211.140 um
+(section Area and outline), and the placed utilization is about 52%. The edges follow the data
+flow.
+
+::
+
+                 north edge: scan pins, test_clk
+  core_clk  +-------------------------------------------------------------------+
+  (NW)      | clock | coder line buffers (4) |                       | write   |
+            | reset |                        |     page lists        | staging |
+ west edge: |                                                        +---------+
+ vid pins   | ingress   predictor, encoder     packer, allocator      AXI4      | east edge:
+            | FIFO                                                    master    | AXI4 pins
+            |            reader, decoder,  +--------------------------+---------+
+            | sink       reconstruct,      | decoder line buffers (4) | read    |
+            | FIFO       config, raster    |                          | staging |
+            +-------------------------------------------------------------------+
+                 south edge: sink and configuration pins
+
+The northwest corner (24 um of the north edge) is kept for the ``core_clk`` pin, its
+multiplexer and the reset synchronizers. The coder line buffers stand along the north edge
+toward the west and the decoder line buffers along the south edge toward the east, and their x
+ranges do not overlap. The sink FIFO stands in the southwest corner beside the raster, with the
+ingress FIFO above it on the west edge. The staging buffers stand at the east edge beside the
+AXI4 master, and the page lists stand as a mirrored pair between the decoder line buffers and
+the north edge, beside the allocator.
+
+Each macro is placed flush with the core edge or at least 14 um from it, because narrow rows
+beside a macro get no tap cells. The macro pins are all on the left edge in the LEF, so a macro
+faces only east or west. The line buffers stand in mirrored pairs, so that each pair shares one
+vertical pin channel with the logic that uses it. Channels between macros are kept for pin
+access, with soft blockages at their mouths. Signals route on M1 to M7.
+
+Column check
+------------
+
+A fakeram_256x128 is 84 um high and the core is 211.14 um high. Two line buffers in one column
+would leave 211.14 - 168 = 43.14 um between them for the logic and the wiring that serve both,
+and a column that also held the sink FIFO (28 um) would keep only 15.14 um. The two
+line-buffer rows therefore take x ranges that do not overlap, and each leaves
+211.14 - 84 = 127.14 um of its column for logic. The coder line buffers end at x = 128.20 um
+and the decoder line buffers start at x = 132.20 um (die coordinates). The floorplan script
+stops when a vertical line meets a coder and a decoder line buffer, and
+scripts/check_targets.tcl checks the placed design against the same rule.
+
+Each row holds 4 x 16.72 = 66.88 um of macros and two pin channels of 17.31 um, 101.50 um of the
+253.368 um core width. The east column holds the write staging (2 x 33.6 = 67.2 um high) at the
+top and the read staging (67.2 um) at the bottom, which leaves about 76.6 um between them for
+the AXI4 master.
+
+Clocking plan
+=============
+
+``core_clk`` enters at the northwest corner and is carried on M6 and M7, with double width and
+spacing, to the middle of the die, where a balanced tree starts. The trunk and the upper levels
+use SLVT buffers, and the clock gates sit at the leaf level. Macro clock pins are balanced with
+the registers, and skew is measured over the leaf sinks (register and macro clock pins), with
+the clock-gate offsets reported beside it.
+
+A macro's 50 ps hold is met by launching its inputs from RVT scan flops beside it. Their slower
+clock to output at FF leaves about 8 ps, which is closed with one or two delay cells per input.
+
+``vid_clk``, ``mem_clk`` and ``sink_clk`` serve small regions beside their pins and are kept
+short. ``test_clk`` reaches the four clock multiplexers over a buffered net from the north edge.
+The trees are built with the clock wire model of M5.
+
+Insertion delay
+---------------
+
++-----------------------------------------------------+--------+--------------+
+| Part of the core_clk tree at SS                     | Length | Delay        |
++=====================================================+========+==============+
+| Trunk from the NW pin to the middle of the core     | 232 um | about 120 ps |
+| (126.7 + 105.6 um), with pin buffer and multiplexer |        |              |
++-----------------------------------------------------+--------+--------------+
+| Balanced tree below the middle (six levels, SLVT    |        | about 230 ps |
+| upper levels)                                       |        |              |
++-----------------------------------------------------+--------+--------------+
+| Planned insertion delay                             |        | about 350 ps |
++-----------------------------------------------------+--------+--------------+
+| Limit per functional tree                           |        | 350 ps       |
++-----------------------------------------------------+--------+--------------+
+
+The trunk delay is scaled from about 100 ps for the 195 um trunk of the outline planned before
+synthesis (estimate). The outline fixed at RTL freeze is larger, so the planned insertion delay
+now reaches the limit and leaves no margin. A six-level tree of ordinary buffers would add 200
+to 270 ps below the trunk and would exceed it. The plan holds only until the first tree of the
+real design has been built and measured by scripts/clock_report.tcl, which reports insertion
+delay and skew of each functional tree at each corner. That measurement has not yet been made.
+The skew limit is 80 ps. The insertion delay must also match the other channel of the bridge,
+which carries the same block.
+
+Timing budget, sizes and margins
+================================
+
+Core stage budget
+-----------------
+
++--------------------------------------------------------+-------------+--------------+
+| Term at SS (0.63 V, 100 C)                             | Amount      | Remaining    |
++========================================================+=============+==============+
+| core_clk period                                        |             | 841.75 ps    |
++--------------------------------------------------------+-------------+--------------+
+| Setup uncertainty                                      | 25 ps       | 816.75 ps    |
++--------------------------------------------------------+-------------+--------------+
+| Clock to output of an LVT scan flop                    | about 94 ps | 722.75 ps    |
++--------------------------------------------------------+-------------+--------------+
+| Setup of the capturing flop                            | 28 ps       | 694.75 ps    |
++--------------------------------------------------------+-------------+--------------+
+| 5% OCV on the tree below the common point (5% late on  | about 23 ps | 671.75 ps    |
+| launch and 5% early on capture of about 230 ps)        |             |              |
++--------------------------------------------------------+-------------+--------------+
+| 5% late derate on the data (671.75 / 1.05)             | about 32 ps | about 640 ps |
++--------------------------------------------------------+-------------+--------------+
+
+About 640 ps of logic and wire remain per stage. A repeated wire costs about 0.65 ps/um at SS,
+so a 100 um hop between regions costs about 65 ps. Stages are kept under 500 ps at synthesis
+(roughly 14 to 18 ASAP7 gate levels), which leaves about 140 ps for wire and repair after
+placement. A path that leaves a region is registered at both ends.
+
+A macro output takes 218 ps from the typical view, taken as about 240 ps with 10% for the
+missing slow view (estimate). Only about 400 ps of the stage would remain after it, so every
+macro output is registered beside the macro, and every macro input comes from a flop beside
+it. The Vt order of the flow is LVT, RVT, SLVT, and SLVT stays under 35% of the instances.
+
+Port budgets
+------------
+
+======================  ========  ================  ===========  ==============================
+Interface               Period    External delay    Uncertainty  Left inside the block
+======================  ========  ================  ===========  ==============================
+Ingress inputs          3367 ps   1500 ps in        101 ps       1766 ps to the input register
+AXI4 inputs             1000 ps   450 ps in         25 ps        525 ps to the edge register
+AXI4 outputs            1000 ps   500 ps out        25 ps        475 ps for clock insertion,
+                                                                 clock to output and wire
+Sink and configuration  10000 ps  4000 ps each way  300 ps       5700 ps each way
+Scan in shift           10000 ps  3000 ps each way  300 ps       6700 ps each way
+======================  ========  ================  ===========  ==============================
+
+The AXI4 outputs are the tightest ports. After 94 ps of clock to output, 381 ps remain for the
+``mem_clk`` insertion delay and the wire from the edge flop to the pin, which is why every AXI4
+output comes straight from a flop at the east edge and the ``mem_clk`` tree is kept short. The
+minimum external delay is 0 on every port, so an input register's data must arrive after its
+own clock insertion delay plus hold. Short trees beside the pins keep the hold delay cells at
+the port registers few.
+
+Area and outline
+----------------
+
+==================  ==============  ===========  =====  =============
+Macro               LEF size        Area         Count  Total
+==================  ==============  ===========  =====  =============
+fakeram_256x128     16.72 x 84 um   1404.48 um2  8      11,235.84 um2
+fakeram7_256x32     8.36 x 42 um    351.12 um2   2      702.24 um2
+fakeregfile_64x64   8.36 x 28 um    234.08 um2   4      936.32 um2
+fakeregfile_128x64  8.36 x 33.6 um  280.90 um2   4      1,123.58 um2
+All macros                                       18     13,997.98 um2
+==================  ==============  ===========  =====  =============
+
+The outline was sized once from the first synthesis, at 16 codeword entries, and is fixed at
+RTL freeze. That netlist had 13,519.2 um2 of standard cells, with its 18,992 flops counted at
+scan size. With 10% of the cell area kept for hold buffers within the 54% utilization, the core
+is (1.1 x 13,519.2 + 13,997.98) / 0.54 = 53,461 um2. At 1.2:1, rounded up to whole rows and
+sites, it is 253.368 um wide by 211.140 um high, and with a margin of 2.7 um on each side the
+die is 258.768 x 216.540 um. The design has become smaller since, and the placed utilization
+is about 52%.
+
+The instance count of each synthesis is recorded in the README. The plan was about 50,000
+instances. At the first synthesis the design had 90,639 standard cells at ``CW_ENTRIES`` = 16,
+86,213 at 8 and 99,307 at 32, and ``CW_ENTRIES`` was set to 8 as the value nearest the planned
+50,000. The design stays well above that figure. Each entry costs about 550 cells, through the
+coder's and the decoder's tables and their match logic.
+
+Throughput
+----------
+
+Capture takes one pixel per core cycle, 1188 Mpixel/s, which equals four pixels per
+``vid_clk`` cycle at 297 MHz. A 4K120 line takes 4400 core cycles (3.70 us), of which 3840
+carry pixels. The testbench measures this as ``FIGURE pixels_per_kcycle``, which must be 1000.
+
+The ingress FIFO holds 64 words, 256 pixels, so the core may pause at a line start for about
+250 core cycles after that line's first word arrives without losing a pixel.
+
+A pixel needs at most 66 bits, 0.516 words per cycle. At the core rate that is at most
+612.6 million words per second, 61% of the W channel at one beat per ``mem_clk`` cycle. A word
+is taken only while the write staging buffer holds at most 124 words, so at that rate the
+buffer covers a write stall of about 240 core cycles (about 202 ns) before a frame is dropped.
+
+Inside a line the decoder delivers one pixel every 6 core cycles (5.05 ns), which is
+198 Mpixel/s against the raster's 100 Mpixel/s at one pixel per ``sink_clk`` cycle. A
+3840-pixel line decodes in 3840 x 6 + 2 = 23,042 core cycles (19.4 us) and is sent in 38.4 us.
+The sink FIFO holds 256 pixels, 2.56 us of output.
+
+Page pool
+---------
+
+The pool is 512 pages of 128 KB, 64 MB of DRAM. A 3840 x 2160 frame needs 1,944,000 words
+(237.3 pages) raw at 30 bits per pixel, and up to 4,276,834 words (522.1 pages) when every
+symbol is escaped, which is more than the pool. The frame budget therefore caps every frame.
+Four slots let at most four frames hold pages at once (capturing, awaiting, newest complete
+and being read), so a budget of 128 pages (1,048,576 words) keeps four frames within the pool.
+At 3840 x 2160 that is 485 words per line, or 16.2 bits per pixel on average.
+
+Known weaknesses
+================
+
+The following weaknesses are known and are not fixed in this version of the design:
+
+- A stopped or much slower neighbour clock hangs a domain's reset. The close handshake waits
+  for every neighbour's acknowledge, and the minimum closing counts assume the nominal clock
+  periods. A stopped ``vid_clk`` or ``sink_clk`` therefore hangs a core reset, and a neighbour
+  clock far slower than nominal can let an acknowledge left from a previous reset pass for a
+  new one. The integration must keep every clock running at its nominal rate during resets.
+- Pool (LINK, FREE_*) and table writes are refused only while CTRL[0] = 1. A frame that started
+  before capture was disabled keeps capturing until the next frame start, so software must wait
+  one input frame after clearing CTRL[0] before it writes the pool or the tables (interface
+  specification, section Configuration during capture and replay).
+- An output frame start within about five core cycles after the end of a sink reset is
+  forgotten, and that output frame is black. After a sink reset the raster stays stopped until
+  RASTER_CTRL[0] is written, which normally takes longer than that.
+- Frames that await their write responses when a mem reset arrives are dropped without being
+  counted.
+- ``vid_hs`` is registered and not used. Lines are framed by ``vid_de`` alone.
