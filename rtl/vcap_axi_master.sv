@@ -128,11 +128,29 @@ module vcap_axi_master
   logic         w_out_valid;
   logic [128:0] w_out_data;
   logic         w_go;
+  logic         aw_handshake_q;
+  logic [2:0]   addresses_open;
+  logic         address_sent;
   logic         burst_done;
 
   assign head_discard = burst_discard[burst_read_pointer];
   assign beat_last = beat_count == burst_length[burst_read_pointer];
-  assign w_go = (burst_count != 3'd0) && write_staging_valid && (head_discard || w_in_ready);
+  assign w_go = (burst_count != 3'd0) && write_staging_valid && (head_discard || (w_in_ready && address_sent));
+
+  // write addresses taken by the slave whose bursts still owe beats. A beat enters the W
+  // register only once its burst's address has been taken, so no W beat leaves ahead of it.
+  assign address_sent = aw_handshake_q || (addresses_open != 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      aw_handshake_q <= 1'b0;
+      addresses_open <= 3'd0;
+    end else begin
+      aw_handshake_q <= aw_out_valid && axi_awready;
+      addresses_open <= addresses_open + 3'(aw_handshake_q) - 3'(burst_done && !head_discard);
+    end
+  end
+
   assign burst_done = w_go && beat_last;
   assign write_staging_ready = w_go;
 

@@ -51,9 +51,10 @@ module vcap_config_sink
   parse_t state;
 
   // The reset gate closes cfg_rx_rdy at once, but the flops here learn of it only through a
-  // synchronizer. Received words therefore wait three cycles before they are parsed, and words
-  // taken in that window are dropped when the synchronized block arrives, so a word that the
-  // sender saw refused is never applied.
+  // synchronizer. A word bound for the core therefore waits three cycles in the receive buffer
+  // before it is pushed, and words taken in that window are dropped when the synchronized block
+  // arrives, so a core write that the sender saw refused is never applied. Every other word is
+  // parsed at once, because the sink reset that follows undoes its effect.
   logic        block_synced;
   logic        front_rst;
 
@@ -69,6 +70,10 @@ module vcap_config_sink
   assign front_rst = rst | block_synced;
 
   // receive buffer
+  // Ready rises only after valid has been seen for a cycle, and the valid seen in the cycle
+  // after an accepted word is ignored. A word is therefore taken only once it has been stable
+  // at the port for a whole cycle, so a sender whose valid and data reach the pins up to one
+  // cycle late is never taken twice or taken stale. The peak rate is one word per three cycles.
   logic [32:0] receive_buffer [4];
   logic [2:0]  write_pointer;
   logic [2:0]  write_history [3];
@@ -76,13 +81,16 @@ module vcap_config_sink
   logic [2:0]  used_next;
   logic        receive_ready;
   logic        accept;
+  logic        accept_q;
   logic        head_valid;
+  logic        head_aged;
   logic        head_sop;
   logic [31:0] head_data;
   logic        pop;
 
   assign accept = cfg_rx_vld & receive_ready & ~core_closing;
-  assign head_valid = write_history[2] != read_pointer;
+  assign head_valid = write_pointer != read_pointer;
+  assign head_aged = write_history[2] != read_pointer;
   assign head_sop = receive_buffer[read_pointer[1:0]][32];
   assign head_data = receive_buffer[read_pointer[1:0]][31:0];
   assign used_next = write_pointer + {2'd0, accept} - read_pointer - {2'd0, pop};
@@ -95,6 +103,7 @@ module vcap_config_sink
         write_history[i] <= '0;
       end
       receive_ready <= 1'b0;
+      accept_q <= 1'b0;
     end else begin
       if (accept) begin
         write_pointer <= write_pointer + 3'd1;
@@ -105,7 +114,8 @@ module vcap_config_sink
       write_history[0] <= write_pointer;
       write_history[1] <= write_history[0];
       write_history[2] <= write_history[1];
-      receive_ready <= ~core_closing & (used_next != 3'd4);
+      accept_q <= accept;
+      receive_ready <= ~core_closing & cfg_rx_vld & ~accept & ~accept_q & (used_next != 3'd4);
     end
   end
 
@@ -245,8 +255,8 @@ module vcap_config_sink
           if (head_sop) begin
             error_event = 1'b1;
           end else if (write_core) begin
-            write_push = 1'b1;
-            pop = request_ready;
+            write_push = head_aged;
+            pop = head_aged & request_ready;
           end else begin
             sink_write = 1'b1;
             pop = 1'b1;

@@ -39,7 +39,7 @@ module vcap_ingress
     if (rst) begin
       de_q <= 1'b0;
       hs_q <= 1'b0;
-      vs_q <= 1'b0;
+      vs_q <= 1'b1;
       pkt_vld_q <= 1'b0;
       pkt_sop_q <= 1'b0;
     end else begin
@@ -61,6 +61,9 @@ module vcap_ingress
   logic         synced;
   logic         active_seen;
 
+  // vsync counts as low only once it has been seen low, so a vsync that rose while the reset
+  // was still held is no frame start, and the frame whose InfoFrames were partly ignored is
+  // skipped
   assign frame_start = vs_q & ~vs_d & ~core_closing;
 
   always_ff @(posedge clk) begin
@@ -71,7 +74,7 @@ module vcap_ingress
     if (rst) begin
       de_d <= 1'b0;
       de_dd <= 1'b0;
-      vs_d <= 1'b0;
+      vs_d <= 1'b1;
       synced <= 1'b0;
       active_seen <= 1'b0;
     end else begin

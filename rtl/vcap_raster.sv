@@ -380,8 +380,8 @@ module vcap_raster
     end else begin
       pix_q <= pixel;
       de_q <= active;
-      hs_q <= ~(running & (h_count < h_sync_end)) ^ hsync_level;
-      vs_q <= ~(running & (v_count < v_sync_end)) ^ vsync_level;
+      hs_q <= running ? ~(h_count < h_sync_end) ^ hsync_level : ~hsync_high;
+      vs_q <= running ? ~(v_count < v_sync_end) ^ vsync_level : ~vsync_high;
     end
   end
 
