@@ -131,6 +131,8 @@ module vcap_decode
   logic [11:0]         x_count;
   logic [11:0]         y_count;
   logic                x_at_last;
+  logic [11:0]         x_next;
+  logic [11:0]         y_next;
   logic                header_refused;
   logic                y_at_last;
   logic                line_done;
@@ -470,12 +472,14 @@ module vcap_decode
   end
 
   // frame sequence
-  // line and frame end flags: the counters move only in SELECT, which always leaves for SHIFT,
-  // so the flags are compared again before the next SELECT
+  // line and frame end flags and the next positions: the counters move only in SELECT, which
+  // always leaves for SHIFT, so these are formed again before the next SELECT
   always_ff @(posedge clk) begin
     if (state != SELECT) begin
       x_at_last <= x_count == last_x;
       y_at_last <= y_count == last_y;
+      x_next <= x_count + 12'd1;
+      y_next <= y_count + 12'd1;
     end
   end
 
@@ -585,11 +589,11 @@ module vcap_decode
             if (component[2]) begin
               if (x_at_last) begin
                 x_count <= '0;
-                y_count <= y_count + 12'd1;
+                y_count <= y_next;
                 line_done <= 1'b1;
                 frame_done <= y_at_last;
               end else begin
-                x_count <= x_count + 12'd1;
+                x_count <= x_next;
               end
             end
           end
