@@ -1,4 +1,6 @@
-module vcap_config_driver (
+module vcap_config_driver #(
+    parameter real INPUT_SKEW = 0.1
+) (
     input  logic        sink_clk,
     input  logic        sink_rst_n,
     output logic        cfg_rx_vld,
@@ -25,6 +27,13 @@ module vcap_config_driver (
     // request side
     bit     rx_busy = 0;
     int     words_accepted = 0;
+
+    // the word on offer and the response ready, set by the tasks and driven onto the ports by one process
+    logic        offer_valid = 1'b0;
+    logic        offer_sop = 1'b0;
+    logic [31:0] offer_data = '0;
+    bit          offer_shown = 0;
+    logic        tx_ready_next = 1'b0;
 
     // response side
     logic [31:0] response_headers[$];
@@ -66,24 +75,39 @@ module vcap_config_driver (
         cfg_tx_rdy = 1'b0;
     end
 
+    // the ports change only INPUT_SKEW after a sink_clk edge. several processes offer and release words
+    // in one time step, so they write the offer with blocking assignments in causal order, and only this
+    // process drives cfg_rx and cfg_tx_rdy
+    always @(posedge sink_clk) begin
+        #(INPUT_SKEW);
+        cfg_rx_vld = offer_valid;
+        cfg_rx_sop = offer_sop;
+        cfg_rx_dat = offer_data;
+        offer_shown = 1;
+        cfg_tx_rdy = tx_ready_next;
+    end
+
 
     // one request word, offered until taken. a sink reset ends a packet that is under way, but a header
-    // still waiting stays offered and is taken after the reset
+    // still waiting stays offered and is taken after the reset. an edge before the word reached the
+    // ports does not count
     task automatic offer_word(input logic [31:0] word, input bit sop, output bit lost);
         bit reset_seen;
         int waited;
         lost = 0;
         reset_seen = 0;
         while (chance(rx_gap_percent)) begin
-            cfg_rx_vld <= 1'b0;
+            offer_valid = 1'b0;
             @(posedge sink_clk);
         end
-        cfg_rx_vld <= 1'b1;
-        cfg_rx_sop <= sop;
-        cfg_rx_dat <= word;
+        offer_valid = 1'b1;
+        offer_sop = sop;
+        offer_data = word;
+        offer_shown = 0;
         waited = 0;
         forever begin
             @(posedge sink_clk);
+            if (!offer_shown) continue;
             waited++;
             if (waited == TIMEOUT)
                 vcap_tb.fail($sformatf("request word %h not taken within %0d sink_clk cycles", word, TIMEOUT));
@@ -102,9 +126,9 @@ module vcap_config_driver (
     endtask
 
     task automatic release_bus();
-        cfg_rx_vld <= 1'b0;
-        cfg_rx_sop <= 1'b0;
-        cfg_rx_dat <= next_random();
+        offer_valid = 1'b0;
+        offer_sop = 1'b0;
+        offer_data = next_random();
     endtask
 
     task automatic lock();
@@ -206,7 +230,7 @@ module vcap_config_driver (
     // responses
     always @(posedge sink_clk) begin
         if (!vcap_tb.armed) begin
-            cfg_tx_rdy <= 1'b0;
+            tx_ready_next = 1'b0;
         end else if (!sink_rst_n) begin
             if (cfg_tx_vld) vcap_tb.fail("cfg_tx_vld high during sink reset");
             if (cfg_rx_vld && cfg_rx_rdy) vcap_tb.fail("cfg_rx handshake during sink reset");
@@ -218,7 +242,7 @@ module vcap_config_driver (
             tickets_served = 0;
             expect_header = 1;
             tx_waiting = 0;
-            cfg_tx_rdy <= 1'b1;
+            tx_ready_next = 1'b1;
         end else begin
             if (tx_waiting && (!cfg_tx_vld || cfg_tx_sop != tx_waiting_sop || cfg_tx_dat != tx_waiting_data))
                 vcap_tb.fail("cfg_tx word changed or dropped before cfg_tx_rdy");
@@ -226,7 +250,7 @@ module vcap_config_driver (
             tx_waiting_sop = cfg_tx_sop;
             tx_waiting_data = cfg_tx_dat;
             if (cfg_tx_vld && cfg_tx_rdy) take_response_word(cfg_tx_sop, cfg_tx_dat);
-            cfg_tx_rdy <= chance(tx_ready_percent);
+            tx_ready_next = chance(tx_ready_percent);
         end
     end
 

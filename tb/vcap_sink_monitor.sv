@@ -107,6 +107,10 @@ module vcap_sink_monitor (
         end else if (!sink_rst_n) begin
             if (snk_pix != 0 || snk_de || snk_hs || snk_vs || snk_pkt_vld || snk_pkt_sop || snk_pkt_dat != 0)
                 vcap_tb.fail("snk_* output not 0 during sink reset");
+            // RASTER_CTRL resets to both syncs active high, so the 0 outputs after the reset are inactive
+            hs_high = 1;
+            vs_high = 1;
+            skip_state = 0;
             in_frame = 0;
             previous_vs_active = 0;
             frame_starts_since_reset = 0;

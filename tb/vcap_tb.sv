@@ -110,50 +110,51 @@ module vcap_tb;
     logic [31:0]  scan_in = 32'd0;
     logic [31:0]  scan_out;
 
-    // inputs reach the block 100 ps after the edge that launched them. every clock passes a
-    // multiplexer cell ahead of the flops, and Verilator would otherwise let a flop take a value
-    // that the bench drove on the same edge
+    // inputs reach the block 100 ps after the edge of their own clock. every clock passes a multiplexer
+    // cell ahead of the flops, and Verilator would otherwise let a flop take a value that the bench drove
+    // on the same edge. each copy is made by one process per clock, after every assignment of the edge,
+    // because a delayed continuous assignment in Verilator can miss the last change of a time step
     localparam real INPUT_SKEW = 0.1;
-    wire [119:0] vid_pix_late;
-    wire vid_de_late;
-    wire vid_hs_late;
-    wire vid_vs_late;
-    wire vid_pkt_vld_late;
-    wire vid_pkt_sop_late;
-    wire [31:0] vid_pkt_dat_late;
-    wire axi_awready_late;
-    wire axi_wready_late;
-    wire [1:0] axi_bresp_late;
-    wire axi_bvalid_late;
-    wire axi_arready_late;
-    wire [127:0] axi_rdata_late;
-    wire [1:0] axi_rresp_late;
-    wire axi_rlast_late;
-    wire axi_rvalid_late;
-    wire cfg_rx_vld_late;
-    wire cfg_rx_sop_late;
-    wire [31:0] cfg_rx_dat_late;
-    wire cfg_tx_rdy_late;
-    assign #(INPUT_SKEW) vid_pix_late = vid_pix;
-    assign #(INPUT_SKEW) vid_de_late = vid_de;
-    assign #(INPUT_SKEW) vid_hs_late = vid_hs;
-    assign #(INPUT_SKEW) vid_vs_late = vid_vs;
-    assign #(INPUT_SKEW) vid_pkt_vld_late = vid_pkt_vld;
-    assign #(INPUT_SKEW) vid_pkt_sop_late = vid_pkt_sop;
-    assign #(INPUT_SKEW) vid_pkt_dat_late = vid_pkt_dat;
-    assign #(INPUT_SKEW) axi_awready_late = axi_awready;
-    assign #(INPUT_SKEW) axi_wready_late = axi_wready;
-    assign #(INPUT_SKEW) axi_bresp_late = axi_bresp;
-    assign #(INPUT_SKEW) axi_bvalid_late = axi_bvalid;
-    assign #(INPUT_SKEW) axi_arready_late = axi_arready;
-    assign #(INPUT_SKEW) axi_rdata_late = axi_rdata;
-    assign #(INPUT_SKEW) axi_rresp_late = axi_rresp;
-    assign #(INPUT_SKEW) axi_rlast_late = axi_rlast;
-    assign #(INPUT_SKEW) axi_rvalid_late = axi_rvalid;
-    assign #(INPUT_SKEW) cfg_rx_vld_late = cfg_rx_vld;
-    assign #(INPUT_SKEW) cfg_rx_sop_late = cfg_rx_sop;
-    assign #(INPUT_SKEW) cfg_rx_dat_late = cfg_rx_dat;
-    assign #(INPUT_SKEW) cfg_tx_rdy_late = cfg_tx_rdy;
+    logic [119:0] vid_pix_late = '0;
+    logic vid_de_late = 1'b0;
+    logic vid_hs_late = 1'b0;
+    logic vid_vs_late = 1'b0;
+    logic vid_pkt_vld_late = 1'b0;
+    logic vid_pkt_sop_late = 1'b0;
+    logic [31:0] vid_pkt_dat_late = '0;
+    logic axi_awready_late = 1'b0;
+    logic axi_wready_late = 1'b0;
+    logic [1:0] axi_bresp_late = '0;
+    logic axi_bvalid_late = 1'b0;
+    logic axi_arready_late = 1'b0;
+    logic [127:0] axi_rdata_late = '0;
+    logic [1:0] axi_rresp_late = '0;
+    logic axi_rlast_late = 1'b0;
+    logic axi_rvalid_late = 1'b0;
+
+    always @(posedge vid_clk) begin
+        #(INPUT_SKEW);
+        vid_pix_late = vid_pix;
+        vid_de_late = vid_de;
+        vid_hs_late = vid_hs;
+        vid_vs_late = vid_vs;
+        vid_pkt_vld_late = vid_pkt_vld;
+        vid_pkt_sop_late = vid_pkt_sop;
+        vid_pkt_dat_late = vid_pkt_dat;
+    end
+
+    always @(posedge mem_clk) begin
+        #(INPUT_SKEW);
+        axi_awready_late = axi_awready;
+        axi_wready_late = axi_wready;
+        axi_bresp_late = axi_bresp;
+        axi_bvalid_late = axi_bvalid;
+        axi_arready_late = axi_arready;
+        axi_rdata_late = axi_rdata;
+        axi_rresp_late = axi_rresp;
+        axi_rlast_late = axi_rlast;
+        axi_rvalid_late = axi_rvalid;
+    end
 
     vcap dut (
         .*,
@@ -172,11 +173,7 @@ module vcap_tb;
         .axi_rdata(axi_rdata_late),
         .axi_rresp(axi_rresp_late),
         .axi_rlast(axi_rlast_late),
-        .axi_rvalid(axi_rvalid_late),
-        .cfg_rx_vld(cfg_rx_vld_late),
-        .cfg_rx_sop(cfg_rx_sop_late),
-        .cfg_rx_dat(cfg_rx_dat_late),
-        .cfg_tx_rdy(cfg_tx_rdy_late)
+        .axi_rvalid(axi_rvalid_late)
     );
 
     vcap_axi_slave u_axi_slave (
@@ -227,7 +224,7 @@ module vcap_tb;
         .snk_pkt_dat (snk_pkt_dat)
     );
 
-    vcap_config_driver u_config (
+    vcap_config_driver #(.INPUT_SKEW(INPUT_SKEW)) u_config (
         .sink_clk   (sink_clk),
         .sink_rst_n (sink_rst_n),
         .cfg_rx_vld (cfg_rx_vld),
@@ -1892,8 +1889,11 @@ module vcap_tb;
                     #(real'(random_range(20, 300)));
                     core_rst_n = 1'b1;
                     forget_frames();
-                    u_video_source.abort = 1;
+
+                    // cut the frame in progress; a flag left set would cut the next frame before it starts
+                    u_video_source.abort = u_video_source.busy;
                     while (u_video_source.busy) @(posedge vid_clk);
+                    u_video_source.abort = 0;
                     expect_register(CTRL, 32'd0, "CTRL after the core reset");
                     core_reset_active = 0;
                     standard_setup(c, pages);

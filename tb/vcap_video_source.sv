@@ -160,7 +160,8 @@ module vcap_video_source (
             end
         end
 
-        // active lines; a late InfoFrame rides in the blanking of the first line
+        // active lines; a late InfoFrame starts in the blanking of the first line and goes on in the
+        // blanking of the next lines, so that all nine words arrive after the first active line has started
         late_index = 0;
         for (int line = 0; line < height; line++) begin
             for (int x = 0; x < line_cycles; x++) begin
@@ -174,7 +175,7 @@ module vcap_video_source (
                     if (x == 0) line_first[line] = $realtime;
                     if (x == active - 1) line_last[line] = $realtime;
                     drive(pixels, 1, hs, 0, 0, 0, '0);
-                end else if (late_packet && line == 0 && late_index < 9 && x > active) begin
+                end else if (late_packet && late_index < 9 && x > active) begin
                     drive('0, 0, hs, 0, 1, late_index == 0, late_words[late_index]);
                     late_index++;
                 end else begin
@@ -184,9 +185,19 @@ module vcap_video_source (
             lines_total++;
         end
         for (int line = 0; line < v_front; line++) begin
-            for (int x = 0; x < line_cycles; x++)
-                if (!cut()) drive('0, 0, x >= active + h_front && x < active + h_front + h_sync, 0, 0, 0, '0);
+            for (int x = 0; x < line_cycles; x++) begin
+                bit hs;
+                if (cut()) return;
+                hs = x >= active + h_front && x < active + h_front + h_sync;
+                if (late_packet && late_index < 9 && x > active) begin
+                    drive('0, 0, hs, 0, 1, late_index == 0, late_words[late_index]);
+                    late_index++;
+                end else begin
+                    drive('0, 0, hs, 0, 0, 0, '0);
+                end
+            end
         end
+        if (late_packet && late_index < 9) vcap_tb.fail("the late InfoFrame does not fit in the blanking of its frame");
         @(posedge vid_clk);
         busy = 0;
     endtask
