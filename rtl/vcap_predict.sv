@@ -104,8 +104,10 @@ module vcap_predict
   // cycle without a read
 
   always_ff @(posedge clk) begin
-    if (accept_pixel && column[1:0] != 2'd3) begin
-      line_word_q[30*column[1:0] +: 30] <= pixel_data;
+    for (int slot = 0; slot < 3; slot++) begin
+      if (accept_pixel && column[1:0] == slot) begin
+        line_word_q[30*slot +: 30] <= pixel_data;
+      end
     end
     if (accept_pixel && column[1:0] == 2'd3) begin
       write_word_q <= {pixel_data, line_word_q};

@@ -234,7 +234,11 @@ module vcap_reconstruct
   always_ff @(posedge clk) begin
     if (state == ADD) begin
       left <= pixel;
-      group_word[30*phase +: 30] <= pixel;
+      for (int slot = 0; slot < 4; slot++) begin
+        if (phase == slot) begin
+          group_word[30*slot +: 30] <= pixel;
+        end
+      end
       if (phase == 2'd0) begin
         group_sol <= pixel_sol;
       end
