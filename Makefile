@@ -90,7 +90,7 @@ early:
 
 # the landing test
 test:
-	$(SIGNOFF) run signoff/vcap.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/vcap.toml --only lock,design,bench,mutants
 	$(MAKE) place_checks
 	$(MAKE) early EARLY_ODB=$(RESULTS)/3_3_place_gp.odb
 	$(MAKE) check_targets EARLY_ODB=$(RESULTS)/3_3_place_gp.odb
