@@ -7,16 +7,20 @@ corner in ``func`` with 5% OCV and the specification's uncertainty, from placeme
 with ideal clocks unless a row says otherwise. Cell counts are standard cells without the 18
 macros.
 
-====  =====================================  ============  ========  ==========  ======  ========  =====  ============================
-Run   Change                                 Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    Area
-====  =====================================  ============  ========  ==========  ======  ========  =====  ============================
-r01   first synthesis, ``CW_ENTRIES`` 16      synthesis     +174.0    0           n/a     n/a       n/a    90,639 cells, 12,093 um2
-r02   first floorplan and placement           global place  -60.2     -1,841      n/a     n/a       n/a    utilization 51.7%
-r03   ``CW_ENTRIES`` 8 and 32                 synthesis     n/a       n/a         n/a     n/a       n/a    86,213 / 99,307 cells
-r04   second placement, scan stitched         global place  -77.1     -1,172.9    +14.4   n/a       n/a    utilization 51.7%
-r05   FIFO trims, 8-entry descriptors, CW 8   synthesis     n/a       n/a         n/a     n/a       n/a    73,314 cells, 15,341 flops
-r06   r05 through global placement            global place  -57.8     -414.0      n/a     n/a       n/a    73,314 cells, 3 lockups
-====  =====================================  ============  ========  ==========  ======  ========  =====  ============================
+===  ========================================  ============  ========  ========  ========  ========  ===  ==========================
+Run  Change                                    Stage         WNS (ps)  TNS (ps)  Hold      Overflow  DRC  Area
+===  ========================================  ============  ========  ========  ========  ========  ===  ==========================
+r01  first synthesis, ``CW_ENTRIES`` 16        synthesis     +174.0    0         n/a       n/a       n/a  90,639 cells, 12,093 um2
+r02  first floorplan and placement             global place  -60.2     -1,841    n/a       n/a       n/a  utilization 51.7%
+r03  ``CW_ENTRIES`` 8 and 32                   synthesis     n/a       n/a       n/a       n/a       n/a  86,213 / 99,307 cells
+r04  second placement, scan stitched           global place  -77.1     -1,172.9  +14.4     n/a       n/a  utilization 51.7%
+r05  FIFO trims, 8-entry descriptors, CW 8     synthesis     n/a       n/a       n/a       n/a       n/a  73,314 cells, 15,341 flops
+r06  r05 through global placement              global place  -57.8     -414.0    n/a       n/a       n/a  3 lockup latches
+r07  registered decoder end flags              global place  -77.2     -2,268.7  n/a       n/a       n/a  15,333 scan flops
+r08  decoder next positions registered         placement     +9.6      0         n/a       n/a       n/a  71,631 cells, util 46.8%
+r09  stock clock tree and global route on r06  global route  see text  see text  see text  0         n/a  13,802 hold buffers
+r10  outline sized again from the CW 8 run     placement     pending   pending   n/a       n/a       n/a  pending
+===  ========================================  ============  ========  ========  ========  ========  ===  ==========================
 
 r01: first synthesis
 ====================
@@ -86,3 +90,80 @@ Both compares now come from flags registered one cycle ahead, and a refused head
 one cycle after it is seen. The placement of the new RTL has not been run yet.
 
 Not checked in r06: hold (no clock tree), routing congestion, IR drop.
+
+r07 and r08: the decoder's column counter
+==========================================
+
+The registered end flags of r06 did not help: at global placement the worst path now ran
+from ``u_decode.bit_count[7]``, an x1 scan flop with a 430 ps slew before resizing, through the
+select stall into ``x_count[11]``, -77.2 ps. Synthesis had merged the stall with the
+counter's increment into one carry chain of OR3 gates::
+
+    u_decode.bit_count[7]/QN   215.2
+    _102335_ OR5x1             435.2
+    _103887_ .. _103893_ OR3x1 (6 in series)   811.3
+    u_decode.x_count[11]/D     865.3   slack -77.2
+
+The incremented column and line are now registered before the decoder enters SELECT, so the
+stall only selects them (24 flops). r08 is the first run taken through resizing and detailed
+placement (``3_place.odb``), which is where the stage's figure belongs: setup is met at SS in
+``func`` with 5% OCV and the specification's uncertainty, WNS +9.6 ps and TNS 0, ideal clocks.
+The worst endpoints are a lockup latch on a scan hop (+9.6 ps) and ``u_decode.item_data``
+(+14.2 ps).
+
+r08 also showed that the storage trims left the outline too large: cells, taps and macros
+filled 46.8% of the core, outside the 54% target (``scripts/cell_count.tcl``).
+
+r09: a first look at the clock trees
+=====================================
+
+r06's placement was taken through the stock clock-tree step and global route, to see what the
+trees and hold cost before the project's own clock structure exists. This is not the planned
+clock structure and its figures are not results of the design.
+
+=========  ==========  ========  =========  ============================
+Tree       latency SS  skew SS   mux out    limits 350 ps / 80 ps
+=========  ==========  ========  =========  ============================
+core_clk   526.9 ps    92.0 ps   187.7 ps   miss
+mem_clk    608.4 ps    107.0 ps  290.5 ps   miss
+sink_clk   368.6 ps    23.8 ps   165.6 ps   miss
+vid_clk    313.3 ps    18.0 ps   131.0 ps   met
+=========  ==========  ========  =========  ============================
+
+(``scripts/clock_report.tcl``, SS, placement parasitics, no derates.) The clock multiplexers
+had been placed near the middle of the die, far from their pins, so 130 to 290 ps are spent
+before the trees start. Hold repair with the flow's constraints inserted 13,802 buffers,
+1,006.2 um2 or 8.10% of standard-cell area (core 5.81%, vid 0.82%, mem 1.31%, sink 0.16%;
+``scripts/hold_share.tcl``), most of them on scan-data pins. SLVT stayed at 4.1% of instances
+(``scripts/vt_share.tcl``). Global route had no overflow::
+
+    Total          6778525        900262           13.28%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 668613 um
+
+The clock multiplexers must be placed and fixed beside their pins, and the trunk, the M5 wire
+model and the macro balancing of the plan built, before the trees can meet their limits.
+
+r10: placement in the new outline
+=================================
+
+Pending.
+
+Own checks seen to fail
+=======================
+
+Each of the project's own checks was run once on a deliberately bad input and failed there.
+
+===============================  ==========================================================  ===========================================
+Check                            Bad input                                                   What it printed
+===============================  ==========================================================  ===========================================
+``scripts/check_targets.tcl``    placed copy with a macro 10 um from the edge, one macro     keep-out, orientation, column and pin-side
+                                 at R180, two line buffers in one column, ``vid_de`` on the  failures, exit 1; ``routing_layers`` fails
+                                 east edge; a flow setting of ``MAX_ROUTING_LAYER = M9``     on the M9 setting
+``model/test_model.py``          case file with one bit flipped in word 100                  ``FAIL case workload: frame 0 word 100``,
+                                                                                             ``16 checks, 1 failed``, exit 1
+``scripts/xcheck.sh``            sink and core resets never asserted                         unknown values on control outputs, fails
+``scripts/vt_share.tcl``         every RVT cell swapped to SLVT                              ``FAIL SLVT is 77.4% of instances``, exit 1
+``scripts/cell_count.tcl``       truncated and missing databases                             ``FAIL cannot read``, non-zero exit
+``scripts/clock_report.tcl``     placed database with no clock tree                          ``FAIL core_clk: no clock tree is built``
+``scripts/hold_share.tcl``       placed database with no clock tree                          ``FAIL no clock tree in the database``
+===============================  ==========================================================  ===========================================

@@ -4,26 +4,30 @@ Urtica-VCAP (`vcap`) is the video capture and frame-rate adapter of one channel 
 
 ![placed layout](runs/vcap_place.png)
 
-The picture is the global placement of run r06 (`CW_ENTRIES` = 8): coder line buffers along the north edge toward the west, decoder line buffers along the south edge toward the east, ingress FIFO on the west edge, staging buffers on the east edge, sink FIFO at the southwest and the page lists in the middle of the north half.
+The picture is the placed design of run r10: coder line buffers along the north edge toward the west, decoder line buffers along the south edge toward the east, ingress FIFO on the west edge, staging buffers on the east edge, sink FIFO at the southwest and the page lists in the middle of the north half.
 
-**Status: not signed off.** The design has been taken through global placement only. The open items stand in `signoff/pending`; the run records are in `runs/`.
+**Status: not signed off.** The design has been taken through placement; the clock trees, routing and the whole sign-off run have not been made on it yet. The open items stand in `signoff/pending`, and the run records are in `runs/README.rst`. RTL freeze has not been declared.
 
 ## Targets and measured figures
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Instance count (standard cells after synthesis) | about 50,000 | 73,314 at `CW_ENTRIES` = 8 (90,639 at 16 in the first synthesis) | r05 |
-| Scan flops in 32 chains | at most 500 per chain | 15,341 flops, at most 480 per chain | r05 |
-| Setup at SS, `func`, placed, with OCV and uncertainty | WNS no worse than -42 ps before routing | see `runs/README.rst` | r06 |
-| Setup and hold at SS, TT, FF in both modes | met | not run (no clock tree yet) | |
-| Insertion delay per functional tree | at most 350 ps | not run | |
-| Skew per functional tree | at most 80 ps | not run | |
-| Hold buffers | at most 10% of standard-cell area | not run | |
-| SLVT share of instances | at most 35% | 4.2% after global placement | r04 |
+| Capture throughput | at least 1000 pixels per 1000 core cycles | 1000 | bench run test=workload |
+| Lost pixels | 0 | 0 | bench run test=workload |
+| Bench runs | all pass | 12 of 12 | sign-off check bench |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 25 of 30 (miss), 14 of 20 | sign-off check mutants |
+| Instance count (standard cells after synthesis) | about 50,000 | 73,314 at `CW_ENTRIES` = 8 (90,639 at 16 in the first synthesis) | r05, r03 |
+| Scan chains | 32, at most 500 flops each | 32, at most 481, 3 lockup latches | r08 |
+| Setup at SS in `func` after placement, ideal clocks | WNS no worse than -42 ps | +9.6 ps, TNS 0 | r08 |
+| Setup and hold at SS, TT and FF in both modes, routed | met | not run | |
+| Insertion delay per functional tree | at most 350 ps | not run on the planned clock structure (stock tree: 527 ps on core_clk) | r09 |
+| Skew per functional tree | at most 80 ps | not run on the planned clock structure (stock tree: 92 ps on core_clk) | r09 |
+| Hold buffers | at most 10% of standard-cell area | not run on the planned clock structure (stock tree: 8.10%) | r09 |
+| SLVT share of instances | at most 35% | 4.1% | r09 |
 | Static IR drop per rail | at most 3% | not run | |
-| Utilization | 54% | 51.7% after global placement | r04 |
-| Capture throughput | 1000 pixels per 1000 core cycles | bench not yet passing | |
-| Lost pixels | 0 | bench not yet passing | |
+| Utilization | 54% | see r10 | r10 |
+
+Figures from r09 come from the stock clock-tree step on an earlier placement and are shown only to size the work ahead; they are not results of the design.
 
 ## Building and testing
 
@@ -31,7 +35,7 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs `signoff run signoff/vcap.toml --only lock,design,bench`, the flow through global placement with its own placed checks, `signoff run --early` on the placed database and `scripts/check_targets.tcl`. `make signoff` builds every stage to GDS and runs the whole sign-off and the project's own scripts; `make model` runs the reference model's self-test and `make xcheck` the four-state simulation.
+It runs `signoff run signoff/vcap.toml --only lock,design,bench,mutants`, the flow through global placement with its own placed checks, `signoff run --early` on the placed database and `scripts/check_targets.tcl`. `make signoff` builds every stage to GDS and runs the whole sign-off and the project's own scripts; `make model` runs the reference model's self-test and `make xcheck` the four-state simulation.
 
 Tools the project needs, all installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog and Python 3. No package is installed by CI.
 
