@@ -775,8 +775,8 @@ Floorplan
 =========
 
 The outline is 1.2 wide to 1 high, sized for 54% utilization of standard cells and macros,
-and fixed at RTL freeze. The die is 258.768 x 216.540 um and the core 253.368 x 211.140 um
-(section Area and outline), and the placed utilization is about 52%. The edges follow the data
+and fixed at RTL freeze. The die is 245.808 x 205.740 um and the core 240.408 x 200.340 um
+(section Area and outline). The edges follow the data
 flow.
 
 ::
@@ -811,18 +811,18 @@ access, with soft blockages at their mouths. Signals route on M1 to M7.
 Column check
 ------------
 
-A fakeram_256x128 is 84 um high and the core is 211.14 um high. Two line buffers in one column
-would leave 211.14 - 168 = 43.14 um between them for the logic and the wiring that serve both,
-and a column that also held the sink FIFO (28 um) would keep only 15.14 um. The two
+A fakeram_256x128 is 84 um high and the core is 200.34 um high. Two line buffers in one column
+would leave 200.34 - 168 = 32.34 um between them for the logic and the wiring that serve both,
+and a column that also held the sink FIFO (28 um) would keep only 4.34 um. The two
 line-buffer rows therefore take x ranges that do not overlap, and each leaves
-211.14 - 84 = 127.14 um of its column for logic. The coder line buffers end at x = 128.20 um
-and the decoder line buffers start at x = 132.20 um (die coordinates). The floorplan script
+200.34 - 84 = 116.34 um of its column for logic. The coder line buffers end at x = 121.72 um
+and the decoder line buffers start at x = 125.72 um (die coordinates). The floorplan script
 stops when a vertical line meets a coder and a decoder line buffer, and
 scripts/check_targets.tcl checks the placed design against the same rule.
 
-Each row holds 4 x 16.72 = 66.88 um of macros and two pin channels of 17.31 um, 101.50 um of the
-253.368 um core width. The east column holds the write staging (2 x 33.6 = 67.2 um high) at the
-top and the read staging (67.2 um) at the bottom, which leaves about 76.6 um between them for
+Each row holds 4 x 16.72 = 66.88 um of macros and two pin channels of 14.07 um, 95.02 um of the
+240.408 um core width. The east column holds the write staging (2 x 33.6 = 67.2 um high) at the
+top and the read staging (67.2 um) at the bottom, which leaves about 65.9 um between them for
 the AXI4 master.
 
 Clocking plan
@@ -847,23 +847,25 @@ Insertion delay
 +-----------------------------------------------------+--------+--------------+
 | Part of the core_clk tree at SS                     | Length | Delay        |
 +=====================================================+========+==============+
-| Trunk from the NW pin to the middle of the core     | 232 um | about 120 ps |
-| (126.7 + 105.6 um), with pin buffer and multiplexer |        |              |
+| Trunk from the NW pin to the middle of the core     | 220 um | about 113 ps |
+| (120.2 + 100.2 um), with pin buffer and multiplexer |        |              |
 +-----------------------------------------------------+--------+--------------+
 | Balanced tree below the middle (six levels, SLVT    |        | about 230 ps |
 | upper levels)                                       |        |              |
 +-----------------------------------------------------+--------+--------------+
-| Planned insertion delay                             |        | about 350 ps |
+| Planned insertion delay                             |        | about 343 ps |
 +-----------------------------------------------------+--------+--------------+
 | Limit per functional tree                           |        | 350 ps       |
 +-----------------------------------------------------+--------+--------------+
 
 The trunk delay is scaled from about 100 ps for the 195 um trunk of the outline planned before
-synthesis (estimate). The outline fixed at RTL freeze is larger, so the planned insertion delay
-now reaches the limit and leaves no margin. A six-level tree of ordinary buffers would add 200
+synthesis (estimate). The present outline is larger, so the planned insertion delay
+comes within about 7 ps of the limit. A six-level tree of ordinary buffers would add 200
 to 270 ps below the trunk and would exceed it. The plan holds only until the first tree of the
 real design has been built and measured by scripts/clock_report.tcl, which reports insertion
-delay and skew of each functional tree at each corner. That measurement has not yet been made.
+delay and skew of each functional tree at each corner. It has been measured only on a stock
+tree (run r09 in runs/), which is not this structure: there the multiplexer stood near the
+middle of the die and core_clk reached 527 ps at SS.
 The skew limit is 80 ps. The insertion delay must also match the other channel of the bridge,
 which carries the same block.
 
@@ -934,13 +936,14 @@ fakeregfile_128x64  8.36 x 33.6 um  280.90 um2   4      1,123.58 um2
 All macros                                       18     13,997.98 um2
 ==================  ==============  ===========  =====  =============
 
-The outline was sized once from the first synthesis, at 16 codeword entries, and is fixed at
-RTL freeze. That netlist had 13,519.2 um2 of standard cells, with its 18,992 flops counted at
-scan size. With 10% of the cell area kept for hold buffers within the 54% utilization, the core
-is (1.1 x 13,519.2 + 13,997.98) / 0.54 = 53,461 um2. At 1.2:1, rounded up to whole rows and
-sites, it is 253.368 um wide by 211.140 um high, and with a margin of 2.7 um on each side the
-die is 258.768 x 216.540 um. The design has become smaller since, and the placed utilization
-is about 52%.
+The outline is sized from the synthesized netlist at 8 codeword entries and is fixed at RTL
+freeze. That netlist has 10,900.5 um2 of standard cells, with its 15,375 flops counted at scan
+size. With 10% of the cell area kept for hold buffers within the 54% utilization, the core is
+(1.1 x 10,900.5 + 13,997.98) / 0.54 = 48,125 um2. At 1.2:1, rounded up to whole rows and
+sites, it is 240.408 um wide by 200.340 um high, and with a margin of 2.7 um on each side the
+die is 245.808 x 205.740 um. An earlier outline, sized from the first synthesis at 16 entries
+(13,519.2 um2 of cells, core 253.368 x 211.140 um), left the trimmed design at 46.8%
+utilization and was replaced.
 
 The instance count of each synthesis is recorded in the README. The plan was about 50,000
 instances. At the first synthesis the design had 90,639 standard cells at ``CW_ENTRIES`` = 16,
