@@ -19,7 +19,7 @@ r06  r05 through global placement              global place  -57.8     -414.0   
 r07  registered decoder end flags              global place  -77.2     -2,268.7  n/a       n/a       n/a  15,333 scan flops
 r08  decoder next positions registered         placement     +9.6      0         n/a       n/a       n/a  71,631 cells, util 46.8%
 r09  stock clock tree and global route on r06  global route  see text  see text  see text  0         n/a  13,802 hold buffers
-r10  outline sized again from the CW 8 run     placement     pending   pending   n/a       n/a       n/a  pending
+r10  outline sized again from the CW 8 run     placement     +13.6     0         n/a       n/a       n/a  71,372 cells, util 52.0%
 ===  ========================================  ============  ========  ========  ========  ========  ===  ==========================
 
 r01: first synthesis
@@ -146,7 +146,25 @@ model and the macro balancing of the plan built, before the trees can meet their
 r10: placement in the new outline
 =================================
 
-Pending.
+The outline was sized again from the ``CW_ENTRIES`` 8 netlist (10,900.5 um2 of cells at scan
+size): core 240.408 x 200.340 um. Placed, cells, taps and macros fill 52.0% of it, and
+``scripts/check_targets.tcl`` passes every target on the global placement::
+
+    PASS  utilization        51.9% (cells 11022 um2, macros 13998 um2, core 48163 um2; target 54 +- 4)
+    PASS  line_buffer_columns 4 coder and 4 decoder line buffers in separate columns
+    PASS  scan_chains        32 chains, 15363 flops, longest 481 (limit 500)
+
+After resizing and detailed placement, setup at SS in ``func`` is met, WNS +13.6 ps and TNS 0
+(ideal clocks, placement parasitics), the worst endpoints being ``u_decode.item_data``.
+
+The first landing test of this outline failed in the early sign-off run::
+
+    FAIL  constrained  18 of 19 items passed
+        fail crossings/func: core_clk to mem_clk: no bound on the paths to u_axi_master.read_staging_data[72]$_DFF_P_/SI; ...
+
+The functional constraints had false-pathed the scan data pins, which removes the bound that
+sign-off keeps on every crossing, and the chain hops between domains are crossings. The scan
+data pins now get the crossings' ``set_max_delay -ignore_clock_latency`` and no hold check.
 
 Own checks seen to fail
 =======================

@@ -17,15 +17,15 @@ The picture is the placed design of run r10: coder line buffers along the north 
 | Bench runs | all pass | 12 of 12 | sign-off check bench |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 25 of 30 (miss), 14 of 20 | sign-off check mutants |
 | Instance count (standard cells after synthesis) | about 50,000 | 73,314 at `CW_ENTRIES` = 8 (90,639 at 16 in the first synthesis) | r05, r03 |
-| Scan chains | 32, at most 500 flops each | 32, at most 481, 3 lockup latches | r08 |
-| Setup at SS in `func` after placement, ideal clocks | WNS no worse than -42 ps | +9.6 ps, TNS 0 | r08 |
+| Scan chains | 32, at most 500 flops each | 32, at most 481 | r10 |
+| Setup at SS in `func` after placement, ideal clocks | WNS no worse than -42 ps | +13.6 ps, TNS 0 | r10 |
 | Setup and hold at SS, TT and FF in both modes, routed | met | not run | |
 | Insertion delay per functional tree | at most 350 ps | not run on the planned clock structure (stock tree: 527 ps on core_clk) | r09 |
 | Skew per functional tree | at most 80 ps | not run on the planned clock structure (stock tree: 92 ps on core_clk) | r09 |
 | Hold buffers | at most 10% of standard-cell area | not run on the planned clock structure (stock tree: 8.10%) | r09 |
 | SLVT share of instances | at most 35% | 4.1% | r09 |
 | Static IR drop per rail | at most 3% | not run | |
-| Utilization | 54% | see r10 | r10 |
+| Utilization | 54% | 52.0% of the core after placement | r10 |
 
 Figures from r09 come from the stock clock-tree step on an earlier placement and are shown only to size the work ahead; they are not results of the design.
 
