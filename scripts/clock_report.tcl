@@ -90,7 +90,8 @@ foreach inst [$block getInsts] {
 
 set latency_limit 350.0
 set skew_limit 80.0
-set csv_path [expr {[info exists ::env(CSV)] ? $::env(CSV) : "clock_report_[string tolower $corner].csv"}]
+set csv_path [expr {[info exists ::env(CSV)] ? $::env(CSV) : "build/clock_report_[string tolower $corner].csv"}]
+file mkdir [file dirname $csv_path]
 set csv [open $csv_path w]
 puts $csv "corner,clock,parasitics,sinks,registers,macros,clock_gates,tree_cells,mux_ps,latency_min_ps,latency_mean_ps,latency_max_ps,skew_ps,gate_offset_min_ps,gate_offset_max_ps,earliest_sink,latest_sink,result"
 
