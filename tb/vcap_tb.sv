@@ -132,7 +132,10 @@ module vcap_tb;
     logic axi_rlast_late = 1'b0;
     logic axi_rvalid_late = 1'b0;
 
-    always @(posedge vid_clk) begin
+    // the video source runs on test_clk while test_mode is 1, like the ingress behind the multiplexer
+    wire source_clock = test_mode ? test_clk : vid_clk;
+
+    always @(posedge source_clock) begin
         #(INPUT_SKEW);
         vid_pix_late = vid_pix;
         vid_de_late = vid_de;
@@ -202,7 +205,7 @@ module vcap_tb;
     );
 
     vcap_video_source u_video_source (
-        .vid_clk     (vid_clk),
+        .vid_clk     (source_clock),
         .vid_pix     (vid_pix),
         .vid_de      (vid_de),
         .vid_hs      (vid_hs),
@@ -249,12 +252,17 @@ module vcap_tb;
         forever #(core_half) core_clk = ~core_clk;
     end
 
-    // vid_clk runs faster than the core only where a test overruns the ingress FIFO on purpose
+    // vid_clk runs faster than the core only where a test overruns the ingress FIFO on purpose. A test
+    // holds it high to show that test_mode keeps it out, and its edges stay on the same grid
     real vid_half = VID_PERIOD / 2.0;
+    bit  vid_clock_held = 0;
 
     initial begin
         #0.29;
-        forever #(vid_half) vid_clk = ~vid_clk;
+        forever begin
+            #(vid_half);
+            vid_clk = vid_clock_held | ~vid_clk;
+        end
     end
 
     initial begin
@@ -262,18 +270,26 @@ module vcap_tb;
         forever #(MEM_PERIOD / 2.0) mem_clk = ~mem_clk;
     end
 
+    // sink_clk runs slower than nominal only where a test needs a slow emulator
+    real sink_period = SINK_PERIOD;
+
     initial begin
         #1.7;
-        forever #(SINK_PERIOD / 2.0) sink_clk = ~sink_clk;
+        forever #(sink_period / 2.0) sink_clk = ~sink_clk;
     end
 
-    // test_clk runs only where a test asks for it; test_mode stays 0
+    // test_clk runs only where a test asks for it. With test_mode 1 it follows sink_clk, so that the
+    // configuration host and the sink monitor keep their clock
+    bit test_clock_follows_sink = 0;
+
     initial begin
         forever begin
             #(TEST_PERIOD / 2.0);
             if (test_clock_running) test_clk = ~test_clk;
         end
     end
+
+    always @(sink_clk) if (test_clock_follows_sink) test_clk = sink_clk;
 
     // checks start once the power-on reset has acted
     bit armed = 0;
@@ -809,11 +825,14 @@ module vcap_tb;
         end
     end
 
-    bit core_request_block = 0;
+    bit      core_request_block = 0;
+    realtime core_request_open = 0.0;
 
     always @(posedge sink_clk) begin
         if (armed && scan_out != 32'd0) fail("scan_out not 0 while scan_en is 0");
         if (core_request_block && cfg_rx_vld && cfg_rx_rdy) fail("configuration request accepted during the core reset");
+        if (cfg_rx_vld && cfg_rx_rdy && $realtime < core_request_open)
+            fail($sformatf("configuration request accepted %0.3f ns before the core reset allows it", core_request_open - $realtime));
     end
 
     always @(negedge mem_rst_n) observe_mem_reset();
@@ -1237,6 +1256,33 @@ module vcap_tb;
             expect_at_least(FRAMES_REPLAYED, 32'(outputs_shown + outputs_oversize), "FRAMES_REPLAYED");
             check_frames_out();
             expect_quiet_pool(8, pages_of(newest_sent));
+            replace_full_sink_fifo(load_case("random_1"));
+        endtask
+
+        // A slow emulator, sink_clk at 40 ns, and a 4 x 1 active area. An oversize frame is drained at one
+        // word per sink_clk cycle, half the decoder's pace, so the sink FIFO is full when the next output
+        // frame replaces it with a small frame. That frame's information and its four InfoFrames wait
+        // for room and must arrive whole within the 40 lines of back porch.
+        static task automatic replace_full_sink_fifo(input int c);
+            int replacement;
+
+            // the raster stops at the end of its frame before sink_clk slows down
+            write_register(RASTER_CTRL, 32'h2);
+            wait_ns(12000.0);
+            sink_period = 40.0;
+            configure_tables(c);
+            set_capture(1);
+            send_frame(case_first_record[c] + 3, EXPECT_CAPTURE);
+            finish_capture();
+            configure_raster(4, 1, 1, 1, 1, 1, 1, 40, 1, 1);
+            wait_output_start();
+            set_capture(1);
+            replacement = sent_count;
+            send_frame(case_first_record[c] + 4, EXPECT_CAPTURE);
+            finish_capture();
+            wait_output_done();
+            if (shown_count[replacement] == 0)
+                fail("the frame that replaced an oversize one at a slow sink_clk was not shown in the next output frame");
         endtask
 
         // FRAMES_OUT is read just after an output frame start, away from the next one
@@ -1251,10 +1297,12 @@ module vcap_tb;
         static task automatic test_drops();
             int replay;
             int heavy;
+            int random;
             int short_frame;
             logic [31:0] value;
             replay = load_case("replay");
             heavy = load_case("escape_heavy");
+            random = load_case("random_1");
             small_video_timing();
 
             // full write staging buffer: W held low while a 66-bit-per-pixel frame arrives
@@ -1316,6 +1364,22 @@ module vcap_tb;
 
             // two pages circulate, and the newest frame holds one of them
             expect_register(FREE_COUNT, 32'd1, "FREE_COUNT");
+
+            // Frames back to back, each opened by a one-cycle vsync, with one blank cycle between lines.
+            // The start hold after each frame start piles up in the ingress FIFO, so the FIFO is read
+            // with a backlog at every frame boundary, and no pixel may be lost.
+            configure_tables(random);
+            configure_pool(6, -1);
+            set_capture(1);
+            u_video_source.vsync_cycles = 1;
+            u_video_source.h_front = 1;
+            u_video_source.h_sync = 0;
+            u_video_source.h_back = 0;
+            u_video_source.v_front = 0;
+            for (int f = 0; f < 4; f++) send_frame(case_first_record[random] + 3, EXPECT_CAPTURE);
+            finish_capture();
+            u_video_source.vsync_cycles = 0;
+            small_video_timing();
         endtask
 
         static task automatic test_pool();
@@ -1500,6 +1564,55 @@ module vcap_tb;
             expect_register(FRAMES_CAPTURED, 32'(case_frames[c]), "FRAMES_CAPTURED");
             for (int s = sent_count - case_frames[c]; s < sent_count; s++)
                 if (shown_count[s] == 0) fail($sformatf("frame %0d (%s) was never replayed after the core reset", s, record_name(sent_record[s])));
+
+            // A long pulse, with a read waiting at cfg_rx when the pin rises. core_closing falls on the
+            // eighth core_clk edge after the pin: three synchronizer stages, two re-timing flops, the
+            // pending flag, the end of core_rst and core_closing itself. The sink side then takes two
+            // synchronizer stages, two re-timing flops and one quiet cycle, so the read is taken on the
+            // sixth sink_clk edge after that core_clk edge at the earliest. The pin rises at a phase where
+            // a path one core_clk period shorter would reach the sink side one sink_clk edge earlier.
+            off_edge();
+            pin_fall = $realtime;
+            core_reset_active = 1;
+            lenient(pin_fall, pin_fall + 40000.0);
+            core_rst_n = 1'b0;
+            wait_ns(200.0);
+            core_request_open = NEVER;
+            fork
+                begin
+                    u_config.read_words(FRAMES_CAPTURED, 1, values, status);
+                    if (status != 0 || values[0] != 0)
+                        fail($sformatf("read waiting through the core reset: status %0d, FRAMES_CAPTURED %h", status, values[0]));
+                end
+                begin
+                    wait_ns(400.0);
+                    release_core_reset_aligned();
+                    repeat (8) @(posedge core_clk);
+                    @(posedge sink_clk);
+                    core_request_open = $realtime + 5.0 * sink_period;
+                end
+            join
+            forget_frames();
+            core_reset_active = 0;
+            expect_register(FRAMES_CAPTURED, 32'd0, "FRAMES_CAPTURED after the second core reset");
+        endtask
+
+        // core_rst_n rises a quarter period after a rising core_clk edge, so that the eighth rising edge
+        // after it is the first one that follows a sink_clk edge, by 50 ps to a period less 50 ps. A
+        // synchronizer stage that took the falling edge would gain a period at this phase.
+        static task automatic release_core_reset_aligned();
+            realtime sink_edge;
+            realtime core_edge;
+            @(posedge sink_clk);
+            sink_edge = $realtime + 2.0 * sink_period;
+            forever begin
+                core_edge = core_half * (2.0 * $floor((sink_edge - core_half) / core_period) + 1.0);
+                while (core_edge < sink_edge + 0.05) core_edge += core_period;
+                if (core_edge <= sink_edge + core_period - 0.05) break;
+                sink_edge += sink_period;
+            end
+            #(core_edge - 7.75 * core_period - $realtime);
+            core_rst_n = 1'b1;
         endtask
 
         static task automatic test_reset_mem();
@@ -1773,6 +1886,28 @@ module vcap_tb;
             u_config.rx_gap_percent = 0;
             expect_register(CFG_ERRORS, 32'd5, "CFG_ERRORS");
             test_clock_running = 0;
+
+            // With test_mode 1 and scan_en 0 every domain runs on test_clk. vid_clk is held high, so only
+            // the multiplexer keeps it out of the ingress, which must still count an InfoFrame cut short
+            test_mode_frame(load_case("packets"));
+        endtask
+
+        // test_mode changes while test_clk is low, one nanosecond after a falling sink_clk edge
+        static task automatic test_mode_frame(input int c);
+            test_clock_follows_sink = 1;
+            @(negedge sink_clk);
+            #1.0;
+            test_mode = 1'b1;
+            vid_clock_held = 1;
+            u_video_source.short_packet = 1;
+            send_frame(case_first_record[c] + 2, EXPECT_DROP);
+            u_video_source.short_packet = 0;
+            expect_register(PKT_COUNTS, 32'h0001_0000, "PKT_COUNTS in test mode");
+            vid_clock_held = 0;
+            @(negedge sink_clk);
+            #1.0;
+            test_mode = 1'b0;
+            test_clock_follows_sink = 0;
         endtask
 
         static task automatic test_packets();

@@ -20,6 +20,10 @@ module vcap_video_source (
     int v_back = 2;
     int v_front = 1;
 
+    // a vsync pulse of this many cycles, then the packets and the first line at once. With 0 the
+    // blanking is whole lines
+    int vsync_cycles = 0;
+
     // extra packets made by the bench
     bit short_packet = 0;
     bit late_packet = 0;
@@ -126,6 +130,7 @@ module vcap_video_source (
         int line_cycles;
         int packet_index;
         int blank_lines;
+        int blank_cycles;
         int late_index;
         bit gap_done;
         width = vcap_tb.frame_width(record);
@@ -136,27 +141,34 @@ module vcap_video_source (
         busy = 1;
 
         // packets go out in the blanking before the first active line, one idle cycle apart
-        blank_lines = v_sync + v_back;
-        while (blank_lines * line_cycles < packet_word_count + packet_word_count / 9 + 4) blank_lines++;
+        if (vsync_cycles > 0) begin
+            blank_cycles = vsync_cycles;
+            if (packet_word_count > 0 && blank_cycles < packet_word_count + packet_word_count / 9 + 4)
+                blank_cycles = packet_word_count + packet_word_count / 9 + 4;
+        end else begin
+            blank_lines = v_sync + v_back;
+            while (blank_lines * line_cycles < packet_word_count + packet_word_count / 9 + 4) blank_lines++;
+            blank_cycles = blank_lines * line_cycles;
+        end
         packet_index = 0;
         gap_done = 0;
-        for (int line = 0; line < blank_lines; line++) begin
-            for (int x = 0; x < line_cycles; x++) begin
-                bit vs;
-                bit hs;
-                if (cut()) return;
-                vs = line < v_sync;
-                hs = x >= active + h_front && x < active + h_front + h_sync;
-                if (packet_index >= packet_word_count || (line == 0 && x < 2)) begin
-                    drive('0, 0, hs, vs, 0, 0, '0);
-                end else if (packet_index > 0 && packet_sops[packet_index] && !gap_done) begin
-                    drive('0, 0, hs, vs, 0, 0, '0);
-                    gap_done = 1;
-                end else begin
-                    drive('0, 0, hs, vs, 1, packet_sops[packet_index], packet_words[packet_index]);
-                    packet_index++;
-                    gap_done = 0;
-                end
+        for (int c = 0; c < blank_cycles; c++) begin
+            int x;
+            bit vs;
+            bit hs;
+            if (cut()) return;
+            x = c % line_cycles;
+            vs = (vsync_cycles > 0) ? c < vsync_cycles : c / line_cycles < v_sync;
+            hs = x >= active + h_front && x < active + h_front + h_sync;
+            if (packet_index >= packet_word_count || c < 2) begin
+                drive('0, 0, hs, vs, 0, 0, '0);
+            end else if (packet_index > 0 && packet_sops[packet_index] && !gap_done) begin
+                drive('0, 0, hs, vs, 0, 0, '0);
+                gap_done = 1;
+            end else begin
+                drive('0, 0, hs, vs, 1, packet_sops[packet_index], packet_words[packet_index]);
+                packet_index++;
+                gap_done = 0;
             end
         end
 

@@ -17,7 +17,7 @@ The picture is the placed design of run r10: coder line buffers along the north 
 | Capture throughput | at least 1000 pixels per 1000 core cycles | 1000 | bench run test=workload |
 | Lost pixels | 0 | 0 | bench run test=workload |
 | Bench runs | all pass | 12 of 12 | sign-off check bench |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 25 of 30 (miss), 14 of 20 | sign-off check mutants |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 15 of 20 | sign-off check mutants |
 | Coverage of RTL lines and branches | at least 90% each | 96.9% lines, 96.0% branches | sign-off check coverage |
 | Instance count (standard cells after synthesis) | about 50,000 | 73,314 at `CW_ENTRIES` = 8 (90,639 at 16 in the first synthesis) | r05, r03 |
 | Scan chains | 32, at most 500 flops each | 32, at most 481 | r10 |
