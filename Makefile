@@ -108,7 +108,7 @@ measure:
 	mkdir -p $(MEASURE)
 	@failed=0; \
 	for corner in SS TT FF; do \
-	  CORNER=$$corner ODB=$(FINAL_ODB) SPEF_$$corner=$(FINAL_SPEF) CSV=$(MEASURE)/clock_$$corner.csv THREADS=4 \
+	  env CORNER=$$corner ODB=$(FINAL_ODB) SPEF_$$corner=$(FINAL_SPEF) CSV=$(MEASURE)/clock_$$corner.csv THREADS=4 \
 	    $(OPENROAD) -no_init -exit scripts/clock_report.tcl > $(MEASURE)/clock_$$corner.log 2>&1 || failed=1; \
 	  tail -12 $(MEASURE)/clock_$$corner.log; \
 	done; \

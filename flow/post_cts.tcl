@@ -1,6 +1,26 @@
 source $::env(FLOW_DIR)/clock_tree.tcl
 
-# macro clock pins join the nearest register leaf net of their own tree
+# the builder roots each register tree in a buffer that drives only the next buffer, which adds a
+# stage to every register path and leaves the gated branches early, so it is bypassed
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_regs_* [$inst getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  set loads [lsearch -all -inline -not [$output getITerms] [$inst findITerm Y]]
+  if {[llength $loads] != 1 || ![is_tree_cell [[lindex $loads 0] getInst]]} continue
+  set input [[$inst findITerm A] getNet]
+  set load [lindex $loads 0]
+  set name [$inst getName]
+  $load disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  $load connect $input
+  utl::info FLW 766 "register tree root $name bypassed"
+}
+
+# each macro clock pin (25 fF, as much as 40 register clock pins) gets a leaf buffer of its own
+# beside it, fed from the input of the nearest register leaf buffer of its tree
+set macro_buffers 0
 foreach entry $::macro_clock_pins {
   lassign $entry iterm root
   set best ""
@@ -17,10 +37,20 @@ foreach entry $::macro_clock_pins {
   if {$best eq ""} {
     utl::error FLW 761 "no register leaf net under [$root getName] for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  utl::info FLW 762 [format "%s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$best getName] [expr {$best_distance / 1000.0}]]
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] "clkbuf_macro_$macro_buffers"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  set leaf [odb::dbNet_create $block "clknet_macro_$macro_buffers"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm Y] connect $leaf
+  $iterm connect $leaf
+  incr macro_buffers
+  utl::info FLW 762 [format "%s/%s on %s, beside leaf buffer %s %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$buffer getName] [$leaf_buffer getName] [expr {$best_distance / 1000.0}]]
 }
+global_connect
 
 # macro inputs are launched from RVT flops, whose slower clock to output covers most of the macros' hold time
 set swapped {}

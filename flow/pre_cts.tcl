@@ -31,3 +31,11 @@ foreach domain {core vid mem sink} {
     $inst swapMaster [[ord::get_db] findMaster $fast]
   }
 }
+
+# clock gates are SLVT with three times the drive, so that a gate and the subtree behind it keep
+# pace with the register tree
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
+  }
+}

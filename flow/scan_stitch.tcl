@@ -206,10 +206,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   foreach flop $members {
     set domain [dict get $domain_of [$flop getName]]
 
-    # a negative-level latch on the leaving tree holds the bit for the half cycle between two trees
+    # a negative-level latch on the leaving tree holds the bit for the half cycle between two trees;
+    # it is placed beside the flop it follows, so that it takes a leaf of that flop's tree
     if {$previous_domain ne "" && $domain ne $previous_domain} {
       set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_R] "scan_lockup_${chain}_$lockups"]
-      $latch setLocation {*}[$flop getLocation]
+      $latch setLocation {*}[$previous_flop getLocation]
       $latch setPlacementStatus PLACED
       set held [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
       [$latch findITerm D] connect $previous_net
@@ -225,6 +226,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous_net [[$flop findITerm QN] getNet]
     set previous_domain $domain
     set previous_clock [[$flop findITerm CLK] getNet]
+    set previous_flop $flop
   }
 
   set data_pin NULL
