@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 STAGE = STAGE_SETTINGS="$(DONT_USE) $(VERILOG_FILES)" scripts/stage.sh
 
 .PHONY: all synth outline floorplan global_place place cts global_route route final early place_checks check_targets \
-  test signoff measure model xcheck clean
+  test signoff measure scan_shift scan_shift_selftest model xcheck clean
 
 all: final
 
@@ -124,10 +124,20 @@ measure:
 	tail -4 $(MEASURE)/cells_final.log; \
 	exit $$failed
 
+# shift through every scan chain of the final netlist, and the same on copies with one chain broken
+SCAN_SHIFT_ODB ?= $(FINAL_ODB)
+scan_shift:
+	ODB=$(SCAN_SHIFT_ODB) BUILD=$(BUILD)/scan_shift FLOW_HOME=$(FLOW_HOME) SCAN_SHIFT_THREADS=4 scripts/scan_shift.sh
+
+scan_shift_selftest:
+	ODB=$(SCAN_SHIFT_ODB) BUILD=$(BUILD)/scan_shift_selftest FLOW_HOME=$(FLOW_HOME) SCAN_SHIFT_THREADS=4 \
+	  scripts/scan_shift/selftest.sh
+
 signoff: final
 	$(SIGNOFF) run signoff/vcap.toml
 	$(MAKE) check_targets EARLY_ODB=$(RESULTS)/3_place.odb
 	$(MAKE) measure
+	$(MAKE) scan_shift
 	$(MAKE) xcheck
 
 model:
