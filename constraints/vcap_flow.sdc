@@ -61,6 +61,14 @@ set_input_delay {*}[at_mean_arrival test_clk] -min 0 $scan_inputs
 set_output_delay {*}[at_mean_arrival test_clk] -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}[at_mean_arrival test_clk] -min 0 [get_ports {scan_out[*]}]
 
+# shift times every other port against test_clk too, so the same bounds are added here and shift gets
+# hold repair at those ports
+set shift_inputs [concat $vid_inputs $axi_inputs $sink_inputs]
+set shift_outputs [concat $axi_outputs $sink_outputs]
+set_input_delay {*}[at_mean_arrival test_clk] -max 3000 -add_delay $shift_inputs
+set_input_delay {*}[at_mean_arrival test_clk] -min 0 -add_delay $shift_inputs
+set_output_delay {*}[at_mean_arrival test_clk] -max 3000 -add_delay $shift_outputs
+set_output_delay {*}[at_mean_arrival test_clk] -min 0 -add_delay $shift_outputs
 # test_mode is static in both modes, where case analysis holds it; here it only selects clocks and reset bypasses
 set_false_path -from [get_ports test_mode]
 

@@ -25,8 +25,12 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# margins for what routing adds to the estimates: r13 missed setup by 12 ps, hold by 6 ps and the
+# 320 ps slew limit by up to 9% after routing
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 15
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 
 # floorplan
 export OUTLINE_TCL ?= $(FLOW_DIR)/outline.tcl
@@ -49,7 +53,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # clock tree and repair
 # every clock buffer is SLVT; the macro clock pins are hung on the register tree by the hooks
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+# leaf clusters of up to 20 registers within 50 um, and clock gates clustered within 50 um
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
+  -macro_clustering_max_diameter 50 -repair_clock_nets -apply_ndr none \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -root_buf BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

@@ -83,8 +83,9 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# trunk and upper levels: double width and spacing, routed on M6 and M7 (MIN_CLK_ROUTING_LAYER)
-create_ndr -name clock_trunk -width {M6:M7 0.064} -spacing {M6:M7 0.064}
+# trunk and upper levels: triple width and double spacing, routed on M6 and M7 (MIN_CLK_ROUTING_LAYER);
+# the kit forbids widths that are even multiples of the minimum (M6.W.3, M7.W.3), so double width is not used
+create_ndr -name clock_trunk -width {M6:M7 0.096} -spacing {M6:M7 0.064}
 set trunk_nets 0
 foreach root [clock_root_nets] {
   foreach net [clock_upper_nets $root] {
@@ -92,4 +93,4 @@ foreach root [clock_root_nets] {
     incr trunk_nets
   }
 }
-utl::info FLW 763 "$trunk_nets clock trunk nets at double width and spacing"
+utl::info FLW 763 "$trunk_nets clock trunk nets at triple width and double spacing"
