@@ -99,6 +99,7 @@ test:
 	$(MAKE) place_checks
 	$(MAKE) early EARLY_ODB=$(RESULTS)/3_3_place_gp.odb
 	$(MAKE) check_targets EARLY_ODB=$(RESULTS)/3_3_place_gp.odb
+	$(MAKE) scan_shift SCAN_SHIFT_ODB=$(RESULTS)/3_3_place_gp.odb
 
 # the targets that sign-off does not measure, on the final database with its extracted parasitics
 MEASURE = $(BUILD)/measure

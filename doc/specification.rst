@@ -828,8 +828,8 @@ the AXI4 master.
 Clocking plan
 =============
 
-``core_clk`` enters at the northwest corner and is carried on M6 and M7, with double width and
-spacing, to the middle of the die, where a balanced tree starts. The trunk and the upper levels
+``core_clk`` enters at the northwest corner and is carried on M6 and M7, with wide wires and
+double spacing (section Clock tree as built), to the middle of the die, where a balanced tree starts. The trunk and the upper levels
 use SLVT buffers, and the clock gates sit at the leaf level. Macro clock pins are balanced with
 the registers, and skew is measured over the leaf sinks (register and macro clock pins), with
 the clock-gate offsets reported beside it.
@@ -873,16 +873,24 @@ between the sink and ingress FIFOs, ``mem_clk`` on the east edge between the sta
 fixed beside its functional clock pin and is swapped to SLVT before the tree is built, because
 it is the root of its tree in both modes.
 
-Every clock buffer is SLVT. The macro clock pins are taken off the tree while it is built and
-then joined to the register leaf net of the same tree whose driver is nearest, so that the
-macros are clocked with their registers. The non-leaf clock nets get double width and spacing
-and are routed on M6 and M7. The flops that launch macro inputs are RVT.
+Every clock buffer is SLVT. Leaf clusters hold up to 20 registers within 50 um, and the clock
+gates are clustered within 50 um. The clock gates are SLVT cells of three times the minimum drive
+(ICGx3), so that a gate and the subtree behind it keep pace with the register tree. The tree
+builder roots each register tree in a buffer that drives only the next buffer, and that buffer
+is bypassed after the tree is built.
 
-Measured on the tree of run r12 (SS, placement parasitics, no derates), ``core_clk`` reaches
-its sinks in 340 to 397 ps, 360.5 ps on average, with 57 ps of skew. The trunk and the balanced
-tree below it therefore take about 50 ps more than planned, and the limit of 350 ps is missed
-at SS. At FF the worst tree is at 274 ps. The ``mem_clk`` skew of 111 ps at SS is set by one
-lockup latch, which the stitching places beside the first flop of the next domain.
+A macro clock pin loads its net with 25 fF, as much as about 40 register clock pins. The macro
+clock pins are therefore taken off the tree while it is built, and each then gets a BUFx12 leaf
+buffer of its own beside it, fed from the input of the nearest register leaf buffer of the same
+tree, so that the macros are clocked with their registers. The flops that launch macro inputs
+are RVT.
+
+The non-leaf clock nets are routed on M6 and M7 at three times the minimum width and twice the
+minimum spacing. Double width is not used, because the kit forbids widths that are even
+multiples of the minimum on these layers (rules M6.W.3 and M7.W.3).
+
+The measured insertion delay and skew of each tree are listed in the run records and in the
+table of targets.
 
 Timing budget, sizes and margins
 ================================
