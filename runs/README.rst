@@ -20,9 +20,12 @@ r07  registered decoder end flags              global place  -77.2     -2,268.7 
 r08  decoder next positions registered         placement     +9.6      0         n/a       n/a       n/a  71,631 cells, util 46.8%
 r09  stock clock tree and global route on r06  global route  see text  see text  see text  0         n/a  13,802 hold buffers
 r10  outline sized again from the CW 8 run     placement     +13.6     0         n/a       n/a       n/a  71,372 cells, util 52.0%
-r11  planned clock structure, first tree        clock tree    see text  see text  see text  n/a       n/a  7,999 hold buffers, 4.87%
-r12  r11 with chains fixed, SLVT multiplexers   global route  0         0         +10.0     0         n/a  8,366 hold buffers
-r12  the same run, detailed route and GDS       route         not read  not read  not read  n/a       0    0 antenna violations
+r11  planned clock structure, first tree       clock tree    see text  see text  see text  n/a       n/a  7,999 hold buffers, 4.87%
+r12  r11 with chains fixed, SLVT multiplexers  global route  0         0         +10.0     0         n/a  8,366 hold buffers
+r12  the same run, detailed route and GDS      route         not read  not read  not read  n/a       0    0 antenna violations
+r13  r12 rebuilt, lockup latches moved         sign-off      -12.0     -21.2     -43.5     0         617  5.11% hold buffers
+r14  tree settings, stopped in detailed route  clock tree    n/a       n/a       n/a       n/a       n/a  core_clk mean 344.1 ps
+r15  r14 tree, margins, shift port bounds      sign-off      +3.8      0         -4.0      0         0    10.65% hold buffers
 ===  ========================================  ============  ========  ========  ========  ========  ===  ==========================
 
 r01: first synthesis
@@ -234,6 +237,147 @@ figures above stay those of the tree and of global route. Not run either: the sc
 simulation on the final netlist, and the crossing check on r12's stitching, which should no
 longer end chain 29 on a synchronizer stage.
 
+r13: r12 rebuilt, and the first whole sign-off run
+==================================================
+
+r13 rebuilt every stage in a fresh build from the committed flow, with one change from r12:
+each lockup latch is placed beside the flop it follows, so that it takes a leaf of the tree
+it leaves. The ``mem_clk`` skew fell from 110.8 to 70.4 ps on the tree (SS, placement
+parasitics). Detailed route ended with 0 violations and 0 antenna violations.
+
+``make measure`` on the routed database, with the parasitics of ``6_final.spef``::
+
+    clock      sinks macro gates  cells    mux    min   mean    max   skew   gate offsets  result
+    SS core_clk 10812  18    36   2502   32.1  294.3  316.9  350.0   55.7    -90.4 -23.5  FAIL
+    SS mem_clk   1802   4     0    410   42.7  174.2  205.5  242.1   67.9          NA NA  PASS
+    FF core_clk 10812  18    36   2502   18.0  190.8  212.4  242.4   51.6    -62.6 -18.8  PASS
+
+The routed insertion delay is about 44 ps below the estimate on the M5 wire model, because the
+upper levels are routed wide on M6 and M7. The latest ``core_clk`` sink at SS, a register
+behind a decoder clock gate, reached exactly the limit of 350 ps. Hold buffers were 5.11% of
+the standard-cell area (8,419), SLVT 7.6% of the instances, utilization 54.5%.
+
+The whole ``signoff run`` (both modes, SS, TT and FF) ended ``SIGNOFF FAIL`` with 23 checks
+passed, among them equiv, lvs, crossings, structure, gatesim, bench, coverage, mutants,
+power (150.5 mW, of which 110.8 mW are the SRAM estimates) and ir (0.85% drop). The tool's
+lines are in ``r13_signoff.txt``. The failures and what was done about each:
+
+- drc: 581 markers of M6.W.3 and 36 of M7.W.3. The kit forbids wire widths that are even
+  multiples of the minimum, and the trunk rule was double width. The rule is now triple width
+  with double spacing.
+- slack: setup at SS in ``func`` missed by 12.0 ps on four ``u_decode`` endpoints, hold in
+  ``shift`` at FF by 5.7 ps on three SI pins, and output hold in ``shift`` by up to 43.5 ps on
+  the ``snk_pix`` outputs. The flow SDC bounded those outputs only against ``sink_clk``, whose
+  tree is about 160 ps shorter than the mean ``test_clk`` arrival that ``shift`` counts from,
+  so shift's port bounds are now in the flow SDC as well. The flow's repair margins are now
+  15 ps for setup and 20 ps for hold.
+- electrical: 12 pins at SS and 24 at FF over the 320 ps slew limit, by up to 9%, on long
+  routed nets (a 92-pin net behind one buffer among them). The flow now repairs slew and
+  capacitance with a 15% margin.
+- clocks: 12 register clock pins behind one decoder clock gate had 141 ps of slew at TT,
+  against 60 ps.
+- rtl: 3,086 of 15,228 registers were not proved equal to the RTL (12 register words differ,
+  245 RTL registers found no partner). ``equiv`` (final against synthesized netlist) passed and
+  the bench passed on both netlists, so the difference lies between the RTL and synthesis. Its
+  cause is not yet found, and the item is on the pending list.
+- record: ``runs/signoff.csv`` did not exist yet.
+
+An ECO stage on the routed database was tried on r13 (extracted parasitics read for each
+corner, repairs, incremental global and detailed route). The repairs found the same misses as
+sign-off and fixed them, but the incremental detailed route left 2,802 nets open, so the stage
+is not part of the flow.
+
+r14: clock tree settings
+========================
+
+The tree was rebuilt on r13's placement in a series of short runs that stopped after the tree
+(SS, placement parasitics). Fewer, larger leaf clusters, extra sink-clustering levels and
+buffer distances changed the latency by less than 10 ps, because the builder balances every
+branch to its slowest one. The expanded clock paths showed three causes: the register tree
+root buffer drives only the next buffer (27 ps), the clock gates are RVT cells of minimum
+drive (43 ps), and a macro clock pin (25 fF) on a shared leaf net slows that leaf and arrives
+late over a long wire::
+
+    tree                                             min    mean    max   skew
+    r13 settings                                   349.8   365.4   402.6   52.9
+    leaf clusters of 20, ICGx3 SLVT gates          323.6   361.5   403.0   79.4
+    and root bypassed, macro leaf buffers          323.6   344.1   372.4   48.8
+
+Removing the builder's delay buffers as well gave 340.0 mean and 74.2 ps of skew, so they
+stay. Upsizing the trunk buffers gained nothing. r14 took the chosen settings to detailed route
+and was stopped there in favour of r15.
+
+r15: the chosen tree, routing margins and shift port bounds
+===========================================================
+
+r15 rebuilt every stage with the tree of r14 and the fixes that r13's sign-off called for: the
+trunk rule at triple width, the repair margins (setup 15 ps, hold 20 ps, slew and capacitance
+15%) and shift's port bounds in the flow SDC. Global route had no overflow, 15.4% of the
+resources in use and 674,994 um of wire (``r15_global_route.txt``); its repair ended at +9.6 ps
+of setup with the flow constraints and added 2,462 hold buffers. Detailed route ended with 0
+violations and 0 antenna violations, and the GDS was written (``vcap_route.png``).
+
+The routed trees (``make measure``, ``6_final.spef``, tables ``r15_route_clock_*.csv``)::
+
+    corner clock      min    mean    max   skew   result
+    SS     core_clk  263.1  291.6  369.3  106.1   FAIL
+    SS     vid_clk   158.0  163.2  170.4   12.3   PASS
+    SS     mem_clk   166.9  209.0  222.2   55.3   PASS
+    SS     sink_clk  144.8  151.0  157.6   12.8   PASS
+    TT     core_clk  204.2  227.7  298.8   94.6   FAIL
+    FF     core_clk  172.9  193.0  261.9   89.0   FAIL
+
+The mean ``core_clk`` insertion delay fell from 316.9 ps (r13) to 291.6 ps, and the tree has
+988 cells against 2,502, so clock power fell from 21.7 to 11.4 mW. One group of registers is
+late. A leaf buffer of the tree behind the decoder clock gate
+``u_decode.g_component[2].g_word[1]`` stands at a branch point 28 um from the 15 registers it
+drives, and the routed leaf reaches the farthest one with 190 ps of slew at TT. That sets the
+maximum and the skew of ``core_clk`` at every corner, and it is the sign-off ``clocks`` failure
+(56 pins over 60 ps of slew at TT).
+
+The whole ``signoff run`` ended ``SIGNOFF FAIL`` with 25 checks passed (``r15_signoff.txt``).
+drc, electrical, crossings, lvs, equiv, gatesim and bench pass. Setup is met in both modes at
+every corner (+3.8 ps worst, at SS in ``func``). Hold misses by 4.0 ps at one endpoint in
+``shift`` at FF, a crossing into ``u_config.u_core.u_vid_count_sync`` that shift times on
+``test_clk`` (``r15_worst_paths.txt``). rtl stays on the pending list with 3,109 registers not
+proved. Power is 140.2 mW (110.8 mW of it the SRAM estimates) and the static drop 0.77%.
+This run wrote ``runs/signoff.csv``.
+
+The larger hold margin cost area: 18,122 hold buffers are 10.65% of the standard-cell area,
+over the 10% target (r13: 5.11%). Most of them sit on capture paths between trees, which the
+flow times on ``test_clk`` with ``scan_en`` free although no sign-off mode checks them.
+
+===================  =========  =========  ==========================================
+Figure               r13        r15        Source
+===================  =========  =========  ==========================================
+Setup, worst (ps)    -12.0      +3.8       sign-off, ``func`` SS
+Hold, worst (ps)     -43.5      -4.0       sign-off, ``shift`` FF
+Slew over limit      36 pins    0          sign-off electrical
+Clock slew at TT     141.4 ps   189.6 ps   sign-off clocks
+DRC markers          617        0          sign-off drc
+core_clk mean, SS    316.9 ps   291.6 ps   ``scripts/clock_report.tcl``, routed
+core_clk max, SS     350.0 ps   369.3 ps   ``scripts/clock_report.tcl``, routed
+Hold buffer share    5.11%      10.65%     ``scripts/hold_share.tcl``
+SLVT share           7.6%       5.0%       ``scripts/vt_share.tcl``
+Utilization          54.5%      55.3%      ``scripts/cell_count.tcl``, final
+Power                150.5 mW   140.2 mW   sign-off power
+===================  =========  =========  ==========================================
+
+Cell counts (``scripts/cell_count.tcl``): 73,153 standard cells after synthesis, 71,470 after
+placement and 90,977 in the final layout (31,187 buffers and inverters). Scan shift
+(``make scan_shift``) passes on all 32 chains of r15's final database (481 flops in chains 0 to
+30, 452 in chain 31, three lockup latches).
+
+Not done in this run: an ECO on the routed database for the last hold miss, and the leaf
+buffer fix, which ``flow/post_cts.tcl`` does not yet contain in the committed flow.
+
+A probe outside the bench's run list, ``+test=random +seed=30``, fails: frame 5 of the random
+draw is not captured and a later frame completes first. The draw holds the AXI4 write channel
+ready for 30% of the cycles, and the 4096 x 2 frame is dropped with ``DROP_STAGING`` = 1, while
+the random test expects every frame captured. The failure is the same with the bench before the
+mutant work. Whether the test's expectation or the drop is wrong has not been settled, and the
+run is not in the bench's list.
+
 Own checks seen to fail
 =======================
 
@@ -252,4 +396,8 @@ Check                            Bad input                                      
 ``scripts/cell_count.tcl``       truncated and missing databases                             ``FAIL cannot read``, non-zero exit
 ``scripts/clock_report.tcl``     placed database with no clock tree                          ``FAIL core_clk: no clock tree is built``
 ``scripts/hold_share.tcl``       placed database with no clock tree                          ``FAIL no clock tree in the database``
+``scripts/scan_shift.sh``        copies of the final netlist with one chain cut, two chains  the broken chains fail, every other chain
+                                 swapped, one scan enable tied low, and a lockup latch of    passes; the wrong-phase latch is caught by
+                                 the wrong phase (``scripts/scan_shift/selftest.sh``)        the trace, ``FAIL``, exit 1
+``scripts/worst_paths.py``       a sign-off folder with no timing reports                    ``worst_paths: ... not found``, exit 1
 ===============================  ==========================================================  ===========================================
