@@ -26,6 +26,7 @@ r12  the same run, detailed route and GDS      route         not read  not read 
 r13  r12 rebuilt, lockup latches moved         sign-off      -12.0     -21.2     -43.5     0         617  5.11% hold buffers
 r14  tree settings, stopped in detailed route  clock tree    n/a       n/a       n/a       n/a       n/a  core_clk mean 344.1 ps
 r15  r14 tree, margins, shift port bounds      sign-off      +3.8      0         -4.0      0         0    10.65% hold buffers
+r16  leaf buffers moved to their registers     clock tree    n/a       n/a       n/a       n/a       n/a  core_clk max 388.4 ps, dropped
 ===  ========================================  ============  ========  ========  ========  ========  ===  ==========================
 
 r01: first synthesis
@@ -368,8 +369,14 @@ placement and 90,977 in the final layout (31,187 buffers and inverters). Scan sh
 (``make scan_shift``) passes on all 32 chains of r15's final database (481 flops in chains 0 to
 30, 452 in chain 31, three lockup latches).
 
-Not done in this run: an ECO on the routed database for the last hold miss, and the leaf
-buffer fix, which ``flow/post_cts.tcl`` does not yet contain in the committed flow.
+Not done in this run: an ECO on the routed database for the last hold miss.
+
+r16 tried a fix for the displaced leaf buffers on r15's placement. After the tree,
+``flow/post_cts.tcl`` moved every leaf buffer that stood more than 10 um from the middle of its
+registers to that middle (26 buffers). On the tree (SS, placement parasitics) ``core_clk``
+reached 388.4 ps and the ``mem_clk`` skew 235.1 ps, because a moved buffer's input wire grew by
+as much as its output wire shrank, and some leaves serve two groups of registers. The run was
+stopped there and the change dropped.
 
 A probe outside the bench's run list, ``+test=random +seed=30``, fails: frame 5 of the random
 draw is not captured and a later frame completes first. The draw holds the AXI4 write channel
