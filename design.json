@@ -103,16 +103,16 @@
     "plusargs": [
       "+test=workload",
       "+test=replay",
-      "+test=drops",
-      "+test=pool",
+      "+test=drops_pool",
       "+test=mode_change",
-      "+test=reset_core",
-      "+test=reset_mem",
-      "+test=reset_vid",
-      "+test=reset_sink",
+      "+test=resets",
       "+test=config",
       "+test=packets",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=30",
+      "+test=random +seed=14",
+      "+test=random +seed=24",
+      "+test=random +seed=113"
     ]
   },
   "spec": "doc/specification.rst",

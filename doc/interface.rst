@@ -67,7 +67,7 @@ cfg_tx_vld   out  1      sink    Response word valid
 cfg_tx_sop   out  1      sink    First word (header) of a response
 cfg_tx_dat   out  32     sink    Response word
 cfg_tx_rdy   in   1      sink    Response word ready
-test_clk     in   1              Scan shift clock, 10000 ps
+test_clk     in   1              Scan shift and capture clock, 10000 ps
 test_mode    in   1      static  1 in scan shift and capture, 0 in functional operation
 scan_en      in   1      test    Scan shift enable
 scan_in      in   32     test    Scan chain inputs
@@ -86,7 +86,9 @@ Port timing
 ===========
 
 Every port is modelled as driven by BUFx2_ASAP7_75t_R and loaded by 4 fF. The delays are
-external delays relative to the clock at the port, and the minimum is 0 on every port.
+external delays counted from the mean arrival of the clock at the block's registers, and the
+minimum is 0 on every port. In ``shift`` every port in the table is also timed against
+``test_clk`` with 3.0 ns each way, and ``scan_en`` and ``test_mode`` are held by case analysis.
 
 ==========================  ================  ===========  ============  ================
 Ports                       Clock             Input delay  Output delay  Edge
@@ -94,7 +96,7 @@ Ports                       Clock             Input delay  Output delay  Edge
 vid_*                       vid_clk           1.5 ns                     west
 axi_*                       mem_clk           450 ps       500 ps        east
 snk_*, cfg_*                sink_clk          4.0 ns       4.0 ns        south
-scan_in, scan_out, scan_en  test_clk (shift)  3.0 ns       3.0 ns        north
+scan_in, scan_out           test_clk (shift)  3.0 ns       3.0 ns        north
 core_clk, core_rst_n                                                     northwest corner
 ==========================  ================  ===========  ============  ================
 
@@ -110,7 +112,17 @@ start. A frame must have a width of 4 to 4096 pixels, the same width on every li
 4095 lines, or it is dropped as malformed.
 
 A packet is nine words on ``vid_pkt_dat``, the first marked by ``vid_pkt_sop``. Cycles
-without ``vid_pkt_vld`` may separate the words. The rules for packets are:
+without ``vid_pkt_vld`` may separate the words. Packets are presented as HDMI data island
+packets. The first word carries the header bytes HB0 in bits [7:0], HB1 in [15:8] and HB2 in
+[23:16], with the packet type in HB0, and the other eight words carry the body. The block keeps
+the words as they are and replays them unchanged on ``snk_pkt_dat``.
+
+A DisplayPort link layer must map each secondary data packet to this layout. A DisplayPort
+InfoFrame SDP has HB0 = 0x00 and its type (0x80 plus the InfoFrame type) in HB1, so the type
+must be moved to HB0. An SDP passed on unmapped has bit 7 of HB0 clear and is discarded without
+a count, like an audio packet.
+
+The rules for packets are:
 
 - A packet whose first word has bit 7 set (HB0, bits [7:0]) is an InfoFrame. Every other packet
   is discarded and not counted.
@@ -144,7 +156,7 @@ are not ports are tied by the integration.
 - A write address is sent only when every beat of the burst is in the block. W beats may be
   presented before the slave accepts their address, as AXI4 allows. W beats follow the order
   of the write addresses, and axi_wlast marks the last beat of each burst.
-- At most four write bursts (address sent, response not received) and four read bursts
+- At most eight write bursts (address sent, response not received) and four read bursts
   (address sent, last beat not received) are outstanding.
 - Responses are expected in order, as AXI4 gives for one ID.
 - A write response other than OKAY increments AXI_ERRORS[15:0]. The frame still completes.
@@ -157,6 +169,13 @@ are not ports are tied by the integration.
 
 Frame words are written from offset 0 of a page upward. The header word at offset 0 of the
 first page is always the last write of a frame, as a one-beat burst.
+
+The slave must keep up with the capture of a worst-case line (3840 pixels of 66 bits). With
+``axi_wready`` high, the write response of every burst must reach ``axi_bvalid`` within 200
+``mem_clk`` cycles of the cycle in which its WLAST beat is accepted. The W channel must also
+accept enough beats, and the Urtica-VCAP specification, section Throughput, derives both limits.
+A slower slave makes the write staging buffer overflow, and the frame is dropped and counted in
+DROP_STAGING.
 
 Sink output
 ===========
@@ -227,8 +246,15 @@ Header bits  Field
 
 A write carries ``count`` data words, and each goes to the register at its address. A read
 carries no data word. A read of N words is answered with a response header and N data words.
-``cfg_rx`` takes at most four words in any five ``sink_clk`` cycles, because the front end
-holds each word for four cycles before it acts on it.
+
+``cfg_rx`` is a valid and ready port. A word moves in every ``sink_clk`` cycle in which
+``cfg_rx_vld`` and ``cfg_rx_rdy`` are both 1, and the sender holds the word and ``cfg_rx_vld``
+until then. ``cfg_rx_rdy`` does not wait for ``cfg_rx_vld``, so the sender may raise
+``cfg_rx_vld`` before or after it sees ``cfg_rx_rdy``. ``cfg_rx_rdy`` is 1 whenever the receive
+buffer of four words has room and no reset closes the port. The buffer empties at one word per
+cycle for headers and sink register writes, and at 0.8 words per cycle for the data words of a
+core write, which wait four cycles before they go to the core. While a read is answered the
+buffer does not empty.
 
 Responses
 ---------
@@ -539,8 +565,8 @@ sink_rst_n  cfg_rx_rdy and cfg_tx_vld are 0 from the   The raster is stopped (RA
                                                        forgotten, and that frame is black.
 ==========  =========================================  ========================================
 
-Every clock must run for a reset to complete, because the close and acknowledge handshake
-passes through every domain that faces the one being reset. The minimum closing counts of the
-Urtica-VCAP specification, section Resets, assume the nominal clock periods, so every clock
-must also run near its nominal period during a reset. In ``test_mode`` the reset pins
-have no effect.
+The close and acknowledge handshake passes through every domain that faces the one being
+reset, so each neighbour clock must give a number of edges for a reset to complete. The
+Urtica-VCAP integration notes, section Resets, list them. The minimum closing counts of the
+Urtica-VCAP specification, section Resets, assume the nominal clock periods while the clocks
+run. In ``test_mode`` the reset pins have no effect.

@@ -227,11 +227,17 @@ For each domain X, ``vcap_reset_sync`` (DFFASRHQNx1 cells, three stages for core
 for vid and sink) turns the pin into ``X_reset_request``, which asserts asynchronously and
 releases synchronously. In test_mode the request is held inactive after the synchronizer.
 
-The request gates X's own handshake outputs after their flops as ``X_port_block``. A port
-therefore stops accepting in the cycle in which the pin falls, before any synchronous reset has
-taken effect. Two ordinary flops re-time the request into ``X_request_q``, which is clean in
-X's clock. A pending flag in X is set by ``X_request_q`` and cleared only once ``X_rst`` has
-been applied, so a pin pulse shorter than the handshake still gives a complete reset.
+The mem and sink domains gate their handshake outputs after the flops with ``X_port_block``,
+which is ``X_reset_request`` or the domain's closing flag ``X_closing`` (section Close and
+acknowledge). A port therefore stops accepting in the cycle in which the pin falls, before any
+synchronous reset has taken effect, and stays closed until one cycle after the internal reset
+has ended. The request alone would not do, because it falls a few cycles after a short pin
+pulse. A 5 ns pulse on ``mem_rst_n`` with a write address pending would then raise
+``axi_awvalid`` again about 20 ``mem_clk`` cycles before the master's reset ends.
+
+Two ordinary flops re-time the request into ``X_request_q``, which is clean in X's clock. A
+pending flag in X is set by ``X_request_q`` and cleared only once ``X_rst`` has been applied,
+so a pin pulse shorter than the handshake still gives a complete reset.
 
 Close and acknowledge
 ---------------------
@@ -320,16 +326,22 @@ core   After the handshake, the page pool registers, tables, frame slots, regist
        buffer, waits for the write response of each, and accepts and discards the R beats of
        every issued read. The staging buffers and descriptor FIFOs are then cleared on both
        sides. A configuration read pending toward the core is answered with an error response.
-       The sink FIFO is emptied, so the raster sees no frame information and sends black
-       frames.
+       The sink FIFO is emptied, so a frame being shown is cut as an underrun and drained up to
+       the next FRAME_INFO word. Output frames that start during the reset get no frame
+       information and are black (BLACK_NONE). After the reset every slot is free, so each
+       output frame is answered with ``none`` and is black (BLACK_NONE) until a frame has been
+       captured again.
 mem    The AXI4 outputs drop at once and the master forgets every outstanding burst. The core
        drops every frame that is not complete. The frame in capture counts in DROP_STAGING, and
        frames awaiting their write responses return their pages without a count. The frame
        being read is aborted, the decoder stops, the sink FIFO gets no more of it, and the
-       raster sends the rest of that frame black as an underrun. Every completion count from
-       before the reset is discarded. The reader starts again at the next output frame.
-       ``mem_rst_n`` also resets the controller's port, so no response of an earlier burst
-       arrives after the reset.
+       raster sends the rest of that frame black as an underrun. That frame never writes its
+       last word, so the drain ends at the next FRAME_INFO word. Every completion count from
+       before the reset is discarded. The reader answers the next output frame start once
+       ``mem_closing_in_core`` has fallen, with the newest complete frame. That frame is shown
+       if its FRAME_INFO word reaches the raster before the first active line, and is black
+       otherwise (BLACK_NONE). ``mem_rst_n`` also resets the controller's port, so no response
+       of an earlier burst arrives after the reset.
 sink   The raster and the configuration front end restart. The configuration FIFOs are emptied
        on both sides, and a configuration packet in progress is lost. The reader aborts the
        current output frame and forgets every output frame start until ``sink_closing_in_core``
@@ -616,10 +628,13 @@ DROP_MALFORMED  ABORT word, damaged FRAME_START, lines of different widths, no l
                 4095 lines, or a vid closing during the frame
 ==============  ===============================================================================
 
-The staging limit of 124 words covers the level's lag of two cycles behind the write pointer
-and the two pushes in flight. After a drop, capture discards words until the next frame start,
-and the frame's pages return to the free list. Frames that await their write responses when
-the mem domain closes are freed without a count.
+The staging limit of 124 words covers the level's lag of two cycles behind the write pointer and
+the two pushes in flight. Outside a mem closing, a staging drop means that the master has
+drained the buffer more slowly than the packer filled it for too long, because the W channel
+accepted too few beats or the write responses came too late. Section Throughput derives both
+limits. After a drop, capture discards words until the next frame start, and the frame's pages
+return to the free list. Frames that await their write responses when the mem domain closes are
+freed without a count.
 
 Bursts and descriptors
 ----------------------
@@ -679,9 +694,14 @@ The master pops a write descriptor, whose data is already in the staging buffer,
 address and the beats. The beats may go out before the address is accepted. A write response
 other than OKAY is counted, and the frame still completes. For a read it pops a read
 descriptor, sends the address, and writes the R beats into the read staging buffer, where the
-reader has reserved room. Read beats with a response other than OKAY are counted one by one. At
-most four write bursts and four read bursts are outstanding. The ready inputs reach only the
-load selects of the output and skid registers.
+reader has reserved room. Read beats with a response other than OKAY are counted one by one. The
+ready inputs reach only the load selects of the output and skid registers.
+
+At most eight write bursts and four read bursts are outstanding. Eight full write bursts are the
+128 words of the write staging buffer, and they keep the write drain up through a write
+response latency of up to 200 ``mem_clk`` cycles (section Throughput). Four reads are enough,
+because the decoder takes at most 66 bits in 5.05 ns, about 0.1 words per ns, which 64 words per
+read round trip cover up to a read latency of about 600 ``mem_clk`` cycles.
 
 Decoder
 -------
@@ -733,18 +753,43 @@ cannot be cropped without decoding them, so the raster drains the frame's words,
 frame and counts it (BLACK_OVERSIZE). With ``none``, or with no FRAME_INFO by the first active
 line, the frame is black (BLACK_NONE), and frame information that arrives later is drained with
 its frame. A sink FIFO underrun when a pixel is needed turns the rest of the frame black,
-UNDERRUNS counts it, the frame's remaining words are drained up to its last word, and the next
-frame starts clean. Black frames carry no InfoFrames. A disabled raster stops at the end of the
-current frame and then discards every word that reaches the sink FIFO.
+UNDERRUNS counts it, and the rest of the frame's words are drained. An output frame start that
+finds the previous frame still in its packets or pixels drains the rest of that frame too.
+Black frames carry no InfoFrames.
+
+A drain pops every word up to the frame's last word or up to a FRAME_INFO word, whichever comes
+first. The last word is popped with its frame. A FRAME_INFO word is left in the FIFO, because it
+starts the next output frame. A frame that is cut off (aborted by the reader, section Reader, or
+cut by a core or mem reset, section Outcome of each reset alone) never writes its last word, so
+its drain ends at the FRAME_INFO word that answers the next output frame start. The next output
+frame is then shown as usual if that word arrives before its first active line, and is black
+(BLACK_NONE) otherwise.
+
+A disabled raster stops at the end of the current frame and then discards every word that
+reaches the sink FIFO.
 
 Configuration
 =============
 
 Configuration packets on ``cfg_rx`` carry a header word (operation, word count, register
-address) and data words. The port block reaches the front end's flops only through a
-synchronizer, so the front end holds each received word for four ``sink_clk`` cycles before it
-acts on it, and a word taken in that window is dropped with the reset. Its receive buffer holds
-four words, which limits ``cfg_rx`` to four words in five cycles.
+address) and data words. ``cfg_rx`` is a plain valid and ready port in front of a receive buffer
+of four words. ``cfg_rx_rdy`` comes from a flop that is set whenever the buffer will have room
+in the next cycle, whether or not a word is offered, and a word moves in every ``sink_clk``
+cycle in which ``cfg_rx_vld`` and ``cfg_rx_rdy`` are both 1.
+
+The parser takes a header word or a word for a sink register as soon as it is at the head of the
+buffer, at the earliest in the cycle after it was taken. A data word for a core register is held
+until the fourth cycle after it was taken, and only then pushed into the request FIFO. The port
+block closes ``cfg_rx_rdy`` at once but reaches the front end's flops only through a two-stage
+synchronizer, so the buffer can take a word that the sender saw refused. The synchronized block
+resets the front end within those four cycles, and such a word is dropped before it can reach
+the core. A sink word taken in that window needs no delay, because the sink reset that follows
+undoes it.
+
+Headers and sink register writes therefore leave the buffer at one word per cycle. A data word
+of a core write keeps its entry for five cycles, so the four entries sustain 0.8 words per cycle
+for core writes, and the request FIFO keeps up with that rate. While the parser answers a read
+it takes no word, and ``cfg_rx_rdy`` falls once the buffer is full.
 
 Writes reach the raster registers in ``sink_clk`` directly, and reach the core registers,
 tables and page lists through ``u_config/u_config_request``, a two-clock flop FIFO of four
@@ -984,10 +1029,38 @@ carry pixels. The testbench measures this as ``FIGURE pixels_per_kcycle``, which
 The ingress FIFO holds 64 words, 256 pixels, so the core may pause at a line start for about
 250 core cycles after that line's first word arrives without losing a pixel.
 
-A pixel needs at most 66 bits, 0.516 words per cycle. At the core rate that is at most
-612.6 million words per second, 61% of the W channel at one beat per ``mem_clk`` cycle. A word
-is taken only while the write staging buffer holds at most 124 words, so at that rate the
-buffer covers a write stall of about 240 core cycles (about 202 ns) before a frame is dropped.
+A pixel needs at most 66 bits, 0.516 words per cycle. A line of 3840 such pixels therefore
+gives 1980 words in 3840 core cycles (3232 ns), 0.613 words per ns, which is 61% of the W
+channel at one beat per ``mem_clk`` cycle. Its 560 cycles of blanking take 471 ns.
+
+A word is taken only while the write staging buffer holds at most 124 words. Up to 15 of them
+belong to the burst being assembled, which is issued only with its sixteenth word, and about 9
+more cover the descriptor crossing and the lag of the level. About 100 words are therefore
+left for a backlog. A worst-case line fills them in about 160 ns (about 190 core cycles), which
+is the longest write stall that the buffer covers.
+
+The master drains the buffer at the lesser of two rates:
+
+- the W share, the fraction of ``mem_clk`` cycles with ``axi_wready`` high, at one word per
+  cycle,
+- 128 words (eight 16-beat bursts) per write round trip. The round trip is the B latency (the
+  ``mem_clk`` cycles from the WLAST handshake to ``axi_bvalid``), plus the burst time (16 cycles
+  with ``axi_wready`` high) and 4 cycles through the master's registers.
+
+A worst-case line is captured when at least 1980 - 100 = 1880 words leave in its 3232 ns, so the
+drain must be at least 0.582 words per ns. With ``axi_wready`` high, 128 words per round trip
+give that rate up to a round trip of 128 / 0.582 = 220 cycles, so the design tolerates a B
+latency of up to 200 ``mem_clk`` cycles. With a B latency of 150 cycles, for example, the drain
+is 128 / 170 = 0.75 words per ns. The backlog left at the end of a line is taken during its
+blanking, so lines do not add up.
+
+The W share also has a hard lower limit. At most about 130 words of a line can wait inside the
+block (124 in the staging buffer, a few pushes in flight, and the read-ahead buffer and W
+registers on the ``mem_clk`` side), so at least 1980 - 130 = 1850 words of a worst-case line must
+pass the W channel during the line. A W share below 1850 / 3232 = 0.572, sustained over a line,
+therefore drops every frame that contains a worst-case line, and DROP_STAGING counts the drop.
+Between 0.572 and 0.613 the outcome depends on where the stalls fall and on the burst being
+assembled.
 
 Inside a line the decoder delivers one pixel every 6 core cycles (5.05 ns), which is
 198 Mpixel/s against the raster's 100 Mpixel/s at one pixel per ``sink_clk`` cycle. A
@@ -1009,11 +1082,12 @@ Known weaknesses
 
 The following weaknesses are known and are not fixed in this version of the design:
 
-- A stopped or much slower neighbour clock hangs a domain's reset. The close handshake waits
-  for every neighbour's acknowledge, and the minimum closing counts assume the nominal clock
-  periods. A stopped ``vid_clk`` or ``sink_clk`` therefore hangs a core reset, and a neighbour
-  clock far slower than nominal can let an acknowledge left from a previous reset pass for a
-  new one. The integration must keep every clock running at its nominal rate during resets.
+- A neighbour clock that stops too early hangs a domain's reset, because the close handshake
+  waits for every neighbour's acknowledge. The edges that each neighbour must give during and
+  after each reset are listed in the Urtica-VCAP integration notes, section Resets, and the
+  testbench checks them. The minimum closing counts assume the nominal clock periods, so a
+  neighbour clock far slower than nominal while it runs can let an acknowledge left from a
+  previous reset pass for a new one.
 - Pool (LINK, FREE_*) and table writes are refused only while CTRL[0] = 1. A frame that started
   before capture was disabled keeps capturing until the next frame start, so software must wait
   one input frame after clearing CTRL[0] before it writes the pool or the tables (interface

@@ -11,6 +11,11 @@ SCENE_HEIGHT = 2160
 AUDIO_HEADERS = (0x00, 0x01, 0x02, 0x03, 0x7F)
 INFOFRAME_HEADERS = (0x81, 0x82, 0x83, 0x84, 0x85, 0x86, 0x87, 0x80)
 
+# blanking of the random test's video timing, for the staging rates of every case: 3 to 18
+# vid_clk cycles (12 to 72 core cycles) between lines and 2 to 5 blank lines ahead of the first
+LINE_GAPS = (12, 72)
+LEAD_LINES = (2, 5)
+
 
 # content
 
@@ -88,6 +93,13 @@ def packet(rng, header):
 
 def packets(rng, headers):
     return [packet(rng, header) for header in headers]
+
+
+# A DisplayPort InfoFrame SDP has HB0 = 0 and the InfoFrame type (0x80 + type) in HB1. The link
+# layer moves the type to HB0, where the ingress reads it as in an HDMI data island.
+def displayport_infoframe(rng, header, mapped):
+    first = (header if mapped else header << 8) | rng.randrange(256) << 16 | rng.randrange(256) << 24
+    return [first] + [rng.getrandbits(32) for _ in range(model.PACKET_WORDS - 1)]
 
 
 # tables
@@ -206,7 +218,14 @@ def packets_case(rng):
         ([], packets(rng, (0x82, 0x02, 0x83))),
         (natural_rows(rng, 32, 4), packets(rng, INFOFRAME_HEADERS)),
     ]
-    return model.build_tables([rows for rows, _ in frames if rows], CW_ENTRIES), frames
+    tables = model.build_tables([rows for rows, _ in frames if rows], CW_ENTRIES)
+
+    # DisplayPort layout: mapped InfoFrames are kept, unmapped ones and other SDPs are not
+    layout = ((0x82, True), (0x87, False), (0x83, True), (0x82, False), (0x01, False), (0x84, True))
+    displayport = [displayport_infoframe(rng, header, mapped) for header, mapped in layout]
+    displayport.insert(2, packet(rng, 0x81))
+    frames.append((natural_rows(rng, 32, 4), displayport))
+    return tables, frames
 
 
 def random_1(rng):
@@ -252,7 +271,8 @@ def make_case(name):
     for rows, frame_packets in frames:
         words = model.encode_frame(rows, frame_packets, tables, CW_ENTRIES)
         width = len(rows[0]) if rows else 0
-        case_frames.append(model.CaseFrame(width, len(rows), frame_packets, rows, words))
+        capture_rate, drop_rate = model.staging_rates(rows, frame_packets, tables, CW_ENTRIES, LINE_GAPS, LEAD_LINES)
+        case_frames.append(model.CaseFrame(width, len(rows), frame_packets, rows, words, capture_rate, drop_rate))
     return model.Case(CW_ENTRIES, tables, case_frames)
 
 
@@ -267,7 +287,8 @@ def summary(name, case, path):
             bits = model.coded_bits(frame.rows, case.tables)
             pixels = frame.width * frame.height
             line_words = (words - model.header_words(case.cw_entries)) / frame.height
-            text += ", {:.3f} bits per pixel, {:.2f} words per line".format(bits / pixels, line_words)
+            text += ", {:.3f} bits per pixel, {:.2f} words per line, staging rates {} and {}".format(
+                bits / pixels, line_words, frame.capture_rate, frame.drop_rate)
         lines.append(text)
     lines.append("{}: {} bytes".format(name, path.stat().st_size))
     return lines

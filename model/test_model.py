@@ -3,7 +3,7 @@ import sys
 from pathlib import Path
 
 import vcap_model as model
-from make_cases import CW_ENTRIES
+from make_cases import CW_ENTRIES, LEAD_LINES, LINE_GAPS
 
 CASE_NAMES = ("workload", "replay", "wide_narrow", "large", "mode_change", "packets", "random_1", "escape_heavy")
 CASE_LIMIT = 2 * 1024 * 1024
@@ -41,6 +41,10 @@ def check_case(path):
     for index, frame in enumerate(case.frames):
         expected = model.encode_frame(frame.rows, frame.packets, case.tables, case.cw_entries) or []
         check(expected == frame.words, "frame {} {}".format(index, first_difference(expected, frame.words)))
+        rates = model.staging_rates(frame.rows, frame.packets, case.tables, case.cw_entries, LINE_GAPS, LEAD_LINES)
+        check(rates == (frame.capture_rate, frame.drop_rate),
+              "frame {} staging rates {} in the model, {} in the file".format(
+                  index, rates, (frame.capture_rate, frame.drop_rate)))
         if not expected:
             continue
         header = model.parse_header(expected[0])
@@ -131,6 +135,31 @@ def test_escape_only():
         check(model.coded_bits(rows, tables) == 66 * width * 2, "width {} not 66 bits per pixel".format(width))
         check(len(words) == 40 + 2 * -(-66 * width // 128), "width {} gives {} words".format(width, len(words)))
         check(model.decode_frame(words, 16).rows == rows, "width {} round trip".format(width))
+
+
+def test_staging_rates():
+    # 66-bit pixels at 1.188 Gpixel/s against one 128-bit beat per ns need 0.6126 of the cycles,
+    # which lies between the two rates for lines back to back
+    rng = random.Random(5)
+    tables = [flat_table(16, {}, (0, 0x5A5, 12))] * 3
+    rows = [[tuple(rng.randrange(1024) for _ in range(3)) for _ in range(3840)] for _ in range(4)]
+    capture, drop = model.staging_rates(rows, [], tables, 16, (0, 0), (2, 2))
+    check(drop < 612.6 < capture, "escape-only 3840-pixel lines give rates {} and {}".format(capture, drop))
+    check(capture - drop < 80, "band from {} to {} is too wide".format(drop, capture))
+    small = [[(0, 0, 0)] * 4]
+    check(model.staging_rates(small, [], tables, 16, (12, 72), (2, 5)) == (0, 0), "a one-word line can drop")
+    check(model.staging_rates([], [], tables, 16, (12, 72), (2, 5)) == (0, 0), "a frame with no line has rates")
+
+
+def test_staging_line():
+    # one 3840-pixel line of 66-bit pixels, 1980 words in 3232 ns: a drain of 0.582 words per ns
+    # leaves at most 100 words behind, one of 0.572 more than 130
+    tables = [flat_table(16, {}, (0, 0x5A5, 12))] * 3
+    rows = [[(0, 0, 0)] * 3840]
+    times = model.staged_word_times(rows, [], tables, 16, 0, 0)[3 * model.table_words(16):]
+    check(len(times) == 1980, "{} words in the line".format(len(times)))
+    check(model.staging_peak(times, 0.582) <= model.STAGING_BACKLOG, "backlog above 100 words at 0.582")
+    check(model.staging_peak(times, 0.572) > model.STAGING_HELD, "backlog within 130 words at 0.572")
 
 
 def test_malformed():

@@ -1,3 +1,4 @@
+import math
 from collections import Counter
 from dataclasses import dataclass
 
@@ -301,6 +302,105 @@ def coded_bits(rows, tables):
     return sum(len(encode_line(line, lookups)) for line in frame_symbols(rows))
 
 
+# write staging
+
+# The staging buffer takes a word while it holds at most 124. Of these, up to 15 belong to the
+# burst being assembled and about 9 cover the descriptor crossing and the level's lag, which
+# leaves 100 for a backlog. At most about 130 words can wait inside the block in all, with the
+# pushes in flight, the read-ahead buffer and the W registers.
+CORE_PERIOD_NS = 0.84175
+MEM_PERIOD_NS = 1.0
+STAGING_BACKLOG = 100
+STAGING_HELD = 130
+RATE_SCALE = 1000
+RATE_SIGMAS = 4.0
+
+
+def staged_word_times(rows, packets, tables, cw_entries, line_gap, lead_lines):
+    # ns from the frame start at which each word is complete in the packer. The table words and
+    # packet slots are staged at the start, and every line takes one pixel per core cycle with
+    # line_gap core cycles of blanking, after lead_lines blank lines.
+    lookups = [encoder_lookup(table) for table in tables]
+    width = len(rows[0])
+    line_cycles = width + line_gap
+    times = [0.0] * (3 * table_words(cw_entries) + GROUPS_PER_PACKET * len(kept_packets(packets)))
+    for y, symbol_line in enumerate(frame_symbols(rows)):
+        start = (lead_lines + y) * line_cycles
+        bits = 0
+        for x, triple in enumerate(symbol_line):
+            for component in range(3):
+                lookup, escape = lookups[component]
+                code = lookup.get(triple[component])
+                bits += len(code) if code is not None else len(escape) + RAW_BITS
+            while bits >= WORD_BITS:
+                bits -= WORD_BITS
+                times.append((start + x) * CORE_PERIOD_NS)
+        if bits:
+            times.append((start + width - 1) * CORE_PERIOD_NS)
+    return times
+
+
+def staging_peak(times, rate):
+    backlog = 0.0
+    peak = 0.0
+    previous = 0.0
+    drain = rate / MEM_PERIOD_NS
+    for time in times:
+        backlog = max(0.0, backlog - drain * (time - previous)) + 1.0
+        previous = time
+        peak = max(peak, backlog)
+    return peak
+
+
+def staging_bound(times, rate, sigmas):
+    # WREADY is drawn per cycle, so over a window of w cycles the beats taken spread by
+    # sqrt(w * rate * (1 - rate)). With sqrt(w) <= (w / a + a) / 2 for any a, sigmas of that
+    # spread become a change of the drain rate and a constant, and the best a is taken: the
+    # least upper bound of the peak backlog for positive sigmas, the largest lower bound for
+    # negative ones.
+    spread = abs(sigmas) * math.sqrt(rate * (1.0 - rate) / MEM_PERIOD_NS)
+    bounds = []
+    window = 32.0
+    while window < 1.0e6:
+        shifted = rate - math.copysign(spread / (2.0 * window), sigmas)
+        if shifted > 0.0:
+            bounds.append(staging_peak(times, shifted) + math.copysign(spread * window / 2.0, sigmas))
+        window *= 1.5
+    if not bounds:
+        return float(len(times))
+    return min(bounds) if sigmas > 0 else max(bounds)
+
+
+def staging_rates(rows, packets, tables, cw_entries, line_gaps, lead_lines):
+    # W-channel acceptance, in thousandths of mem_clk cycles, at and above which the frame is
+    # always captured, and at and below which it is always dropped (0 when no rate drops it).
+    # The first holds for the shortest blanking given, the second for the longest.
+    if frame_error(rows) is not None:
+        return 0, 0
+    tight = staged_word_times(rows, packets, tables, cw_entries, line_gaps[0], lead_lines[0])
+    loose = staged_word_times(rows, packets, tables, cw_entries, line_gaps[1], lead_lines[1])
+
+    low, high = 0, RATE_SCALE + 1
+    while low < high:
+        middle = (low + high) // 2
+        if middle <= RATE_SCALE and (staging_bound(tight, middle / RATE_SCALE, RATE_SIGMAS)
+                                     <= STAGING_BACKLOG):
+            high = middle
+        else:
+            low = middle + 1
+    capture = low
+
+    low, high = 0, RATE_SCALE
+    while low < high:
+        middle = (low + high + 1) // 2
+        if staging_bound(loose, middle / RATE_SCALE, -RATE_SIGMAS) > STAGING_HELD:
+            low = middle
+        else:
+            high = middle - 1
+    drop = low
+    return capture, drop
+
+
 # decoder
 
 @dataclass
@@ -403,6 +503,8 @@ class CaseFrame:
     packets: list
     rows: list
     words: list = None
+    capture_rate: int = 0
+    drop_rate: int = 0
 
 
 @dataclass
@@ -422,7 +524,7 @@ def case_values(case):
         for index, entry in enumerate(table):
             values.append(entry_word(entry, index == case.cw_entries))
     for frame in case.frames:
-        values += [frame.width, frame.height, len(frame.packets)]
+        values += [frame.width, frame.height, len(frame.packets), frame.capture_rate, frame.drop_rate]
         for packet in frame.packets:
             values += packet
         for row in frame.rows:
@@ -465,14 +567,14 @@ def read_case(path):
         tables.append([word_entry(word) for word in take(cw_entries + 1)])
     frames = []
     for _ in range(frame_count):
-        width, height, packet_count = take(3)
+        width, height, packet_count, capture_rate, drop_rate = take(5)
         packets = [take(PACKET_WORDS) for _ in range(packet_count)]
         pixels = [word_pixel(value) for value in take(width * height)]
         rows = [pixels[y * width:(y + 1) * width] for y in range(height)]
         word_count = take()[0]
         lanes = take(4 * word_count)
         words = [sum(lanes[4 * index + lane] << 32 * lane for lane in range(4)) for index in range(word_count)]
-        frames.append(CaseFrame(width, height, packets, rows, words))
+        frames.append(CaseFrame(width, height, packets, rows, words, capture_rate, drop_rate))
     if take()[0] != CASE_END:
         raise FormatError("bad end marker")
     if position != len(values):

@@ -51,7 +51,9 @@ module vcap_axi_master
   output logic         axi_rready
 );
 
-  localparam int OUTSTANDING = 4;
+  // writes keep as many bursts open as the staging buffer holds, to ride out a long write response
+  localparam int WRITE_OUTSTANDING = 8;
+  localparam int READ_OUTSTANDING = 4;
 
   // read staging room kept back for beats already accepted but not yet in the level
   localparam logic [7:0] READ_ROOM_LIMIT = 8'd124;
@@ -71,11 +73,11 @@ module vcap_axi_master
   logic        aw_in_ready;
   logic        aw_out_valid;
   logic [39:0] aw_out_data;
-  logic [2:0]  write_outstanding;
-  logic [2:0]  burst_count;
+  logic [3:0]  write_outstanding;
+  logic [3:0]  burst_count;
 
-  assign write_take = write_held && !closing && (burst_count != 3'(OUTSTANDING))
-                      && (write_discard || (aw_in_ready && (write_outstanding != 3'(OUTSTANDING))));
+  assign write_take = write_held && !closing && (burst_count != 4'(WRITE_OUTSTANDING))
+                      && (write_discard || (aw_in_ready && (write_outstanding != 4'(WRITE_OUTSTANDING))));
   assign write_issue = write_take && !write_discard;
   assign write_descriptor_ready = !closing && (!write_held || write_take);
 
@@ -117,10 +119,10 @@ module vcap_axi_master
   assign axi_awvalid = aw_out_valid & ~mem_port_block;
 
   // bursts owed on w, in address order, discard bursts included
-  logic [3:0]   burst_length [OUTSTANDING];
-  logic         burst_discard [OUTSTANDING];
-  logic [1:0]   burst_write_pointer;
-  logic [1:0]   burst_read_pointer;
+  logic [3:0]   burst_length [WRITE_OUTSTANDING];
+  logic         burst_discard [WRITE_OUTSTANDING];
+  logic [2:0]   burst_write_pointer;
+  logic [2:0]   burst_read_pointer;
   logic [3:0]   beat_count;
   logic         beat_last;
   logic         head_discard;
@@ -129,25 +131,25 @@ module vcap_axi_master
   logic [128:0] w_out_data;
   logic         w_go;
   logic         aw_handshake_q;
-  logic [2:0]   addresses_open;
+  logic [3:0]   addresses_open;
   logic         address_sent;
   logic         burst_done;
 
   assign head_discard = burst_discard[burst_read_pointer];
   assign beat_last = beat_count == burst_length[burst_read_pointer];
-  assign w_go = (burst_count != 3'd0) && write_staging_valid && (head_discard || (w_in_ready && address_sent));
+  assign w_go = (burst_count != 4'd0) && write_staging_valid && (head_discard || (w_in_ready && address_sent));
 
   // write addresses taken by the slave whose bursts still owe beats. A beat enters the W
   // register only once its burst's address has been taken, so no W beat leaves ahead of it.
-  assign address_sent = aw_handshake_q || (addresses_open != 3'd0);
+  assign address_sent = aw_handshake_q || (addresses_open != 4'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       aw_handshake_q <= 1'b0;
-      addresses_open <= 3'd0;
+      addresses_open <= 4'd0;
     end else begin
       aw_handshake_q <= aw_out_valid && axi_awready;
-      addresses_open <= addresses_open + 3'(aw_handshake_q) - 3'(burst_done && !head_discard);
+      addresses_open <= addresses_open + 4'(aw_handshake_q) - 4'(burst_done && !head_discard);
     end
   end
 
@@ -163,18 +165,18 @@ module vcap_axi_master
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      burst_write_pointer <= 2'd0;
-      burst_read_pointer <= 2'd0;
-      burst_count <= 3'd0;
+      burst_write_pointer <= 3'd0;
+      burst_read_pointer <= 3'd0;
+      burst_count <= 4'd0;
       beat_count <= 4'd0;
     end else begin
       if (write_take) begin
-        burst_write_pointer <= burst_write_pointer + 2'd1;
+        burst_write_pointer <= burst_write_pointer + 3'd1;
       end
       if (burst_done) begin
-        burst_read_pointer <= burst_read_pointer + 2'd1;
+        burst_read_pointer <= burst_read_pointer + 3'd1;
       end
-      burst_count <= burst_count + 3'(write_take) - 3'(burst_done);
+      burst_count <= burst_count + 4'(write_take) - 4'(burst_done);
       if (w_go) begin
         beat_count <= beat_last ? 4'd0 : beat_count + 4'd1;
       end
@@ -206,9 +208,9 @@ module vcap_axi_master
   logic       bvalid_in;
   logic [1:0] bresp_in;
   logic       response_take;
-  logic       response_last [OUTSTANDING];
-  logic [1:0] response_write_pointer;
-  logic [1:0] response_read_pointer;
+  logic       response_last [WRITE_OUTSTANDING];
+  logic [2:0] response_write_pointer;
+  logic [2:0] response_read_pointer;
 
   always_ff @(posedge clk) begin
     bresp_in <= axi_bresp;
@@ -224,7 +226,7 @@ module vcap_axi_master
   end
 
   assign axi_bready = bready & ~mem_port_block;
-  assign response_take = bvalid_in && bready_seen && (write_outstanding != 3'd0);
+  assign response_take = bvalid_in && bready_seen && (write_outstanding != 4'd0);
 
   always_ff @(posedge clk) begin
     if (write_issue) begin
@@ -234,17 +236,17 @@ module vcap_axi_master
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      response_write_pointer <= 2'd0;
-      response_read_pointer <= 2'd0;
-      write_outstanding <= 3'd0;
+      response_write_pointer <= 3'd0;
+      response_read_pointer <= 3'd0;
+      write_outstanding <= 4'd0;
     end else begin
       if (write_issue) begin
-        response_write_pointer <= response_write_pointer + 2'd1;
+        response_write_pointer <= response_write_pointer + 3'd1;
       end
       if (response_take) begin
-        response_read_pointer <= response_read_pointer + 2'd1;
+        response_read_pointer <= response_read_pointer + 3'd1;
       end
-      write_outstanding <= write_outstanding + 3'(write_issue) - 3'(response_take);
+      write_outstanding <= write_outstanding + 4'(write_issue) - 4'(response_take);
     end
   end
 
@@ -279,7 +281,7 @@ module vcap_axi_master
   logic [2:0]  read_outstanding;
   logic        read_end;
 
-  assign read_take = read_held && !closing && ar_in_ready && (read_outstanding != 3'(OUTSTANDING));
+  assign read_take = read_held && !closing && ar_in_ready && (read_outstanding != 3'(READ_OUTSTANDING));
   assign read_descriptor_ready = !closing && (!read_held || read_take);
 
   always_ff @(posedge clk) begin
@@ -371,8 +373,8 @@ module vcap_axi_master
   logic idle;
 
   assign idle = !aw_out_valid && aw_in_ready && !ar_out_valid && ar_in_ready
-                && !w_out_valid && w_in_ready && (burst_count == 3'd0)
-                && (write_outstanding == 3'd0) && (read_outstanding == 3'd0);
+                && !w_out_valid && w_in_ready && (burst_count == 4'd0)
+                && (write_outstanding == 4'd0) && (read_outstanding == 3'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin

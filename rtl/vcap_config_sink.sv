@@ -70,10 +70,6 @@ module vcap_config_sink
   assign front_rst = rst | block_synced;
 
   // receive buffer
-  // Ready rises only after valid has been seen for a cycle, and the valid seen in the cycle
-  // after an accepted word is ignored. A word is therefore taken only once it has been stable
-  // at the port for a whole cycle, so a sender whose valid and data reach the pins up to one
-  // cycle late is never taken twice or taken stale. The peak rate is one word per three cycles.
   logic [32:0] receive_buffer [4];
   logic [2:0]  write_pointer;
   logic [2:0]  write_history [3];
@@ -81,8 +77,8 @@ module vcap_config_sink
   logic [2:0]  used_next;
   logic        receive_ready;
   logic        accept;
-  logic        accept_q;
   logic        head_valid;
+  logic [2:0]  aged_words;
   logic        head_aged;
   logic        head_sop;
   logic [31:0] head_data;
@@ -90,7 +86,10 @@ module vcap_config_sink
 
   assign accept = cfg_rx_vld & receive_ready & ~core_closing;
   assign head_valid = write_pointer != read_pointer;
-  assign head_aged = write_history[2] != read_pointer;
+  // Words parsed at once can leave the read pointer up to three ahead of the delayed write
+  // pointer, so a gap of 5 to 7 is such a lead and not an aged word.
+  assign aged_words = write_history[2] - read_pointer;
+  assign head_aged = (aged_words != 3'd0) && (aged_words <= 3'd4);
   assign head_sop = receive_buffer[read_pointer[1:0]][32];
   assign head_data = receive_buffer[read_pointer[1:0]][31:0];
   assign used_next = write_pointer + {2'd0, accept} - read_pointer - {2'd0, pop};
@@ -103,7 +102,6 @@ module vcap_config_sink
         write_history[i] <= '0;
       end
       receive_ready <= 1'b0;
-      accept_q <= 1'b0;
     end else begin
       if (accept) begin
         write_pointer <= write_pointer + 3'd1;
@@ -114,8 +112,7 @@ module vcap_config_sink
       write_history[0] <= write_pointer;
       write_history[1] <= write_history[0];
       write_history[2] <= write_history[1];
-      accept_q <= accept;
-      receive_ready <= ~core_closing & cfg_rx_vld & ~accept & ~accept_q & (used_next != 3'd4);
+      receive_ready <= ~core_closing & (used_next != 3'd4);
     end
   end
 

@@ -49,16 +49,23 @@ module vcap_axi_slave (
     int  ar_ready_percent = 100;
     int  b_valid_percent = 100;
     int  r_valid_percent = 100;
+    int  b_delay_min = 0;
     int  b_delay_max = 0;
     int  r_delay_max = 0;
     bit  stall_w = 0;
     bit  hold_header_b = 0;
     bit  hold_r = 0;
+    int  r_beats_before_hold = -1;
+    bit  ready_in_reset = 1;
     int  inject_write_errors = 0;
     int  inject_read_errors = 0;
     int  corrupt_headers = 0;
     int  headers_corrupted = 0;
     int unsigned random_state = 32'h1234_5678;
+
+    // bursts outstanding allowed by the interface specification
+    int write_limit = 8;
+    int read_limit = 4;
 
     // dram image, one 128-bit word per address[39:4]
     logic [127:0] dram [logic [35:0]];
@@ -76,6 +83,7 @@ module vcap_axi_slave (
     // statistics
     int write_bursts = 0;
     int header_writes = 0;
+    int writes_outstanding_peak = 0;
     int write_errors_sent = 0;
     int read_errors_sent = 0;
 
@@ -143,6 +151,22 @@ module vcap_axi_slave (
         return read_queue.size() != 0;
     endfunction
 
+    function automatic void defaults();
+        aw_ready_percent = 100;
+        w_ready_percent = 100;
+        ar_ready_percent = 100;
+        b_valid_percent = 100;
+        r_valid_percent = 100;
+        b_delay_min = 0;
+        b_delay_max = 0;
+        r_delay_max = 0;
+        stall_w = 0;
+        hold_header_b = 0;
+        hold_r = 0;
+        r_beats_before_hold = -1;
+        ready_in_reset = 1;
+    endfunction
+
     function automatic void forget_all();
         write_queue.delete();
         response_queue.delete();
@@ -184,16 +208,16 @@ module vcap_axi_slave (
             axi_wready <= 1'b0;
             axi_arready <= 1'b0;
         end else if (!mem_rst_n) begin
-            // readies stay high so that any valid is a handshake
+            // readies stay high so that any valid is a handshake, unless the test holds them low
             if (axi_awvalid) vcap_tb.fail("axi_awvalid high during mem reset");
             if (axi_wvalid) vcap_tb.fail("axi_wvalid high during mem reset");
             if (axi_arvalid) vcap_tb.fail("axi_arvalid high during mem reset");
             if (axi_bready) vcap_tb.fail("axi_bready high during mem reset");
             if (axi_rready) vcap_tb.fail("axi_rready high during mem reset");
             forget_all();
-            axi_awready <= 1'b1;
-            axi_wready <= 1'b1;
-            axi_arready <= 1'b1;
+            axi_awready <= ready_in_reset;
+            axi_wready <= ready_in_reset;
+            axi_arready <= ready_in_reset;
             axi_bvalid <= 1'b0;
             axi_rvalid <= 1'b0;
             axi_rlast <= 1'b0;
@@ -245,7 +269,8 @@ module vcap_axi_slave (
             check_burst("write", axi_awaddr, axi_awlen);
             write_queue.push_back('{address: axi_awaddr, length: axi_awlen[3:0], beat: 4'd0});
             writes_outstanding++;
-            if (writes_outstanding > 4)
+            if (writes_outstanding > writes_outstanding_peak) writes_outstanding_peak = writes_outstanding;
+            if (writes_outstanding > write_limit)
                 vcap_tb.fail($sformatf("%0d write bursts outstanding", writes_outstanding));
         end
 
@@ -267,7 +292,7 @@ module vcap_axi_slave (
                 if (is_header_burst(burst.address, burst.length)) header_writes++;
                 response_queue.push_back('{address: burst.address, length: burst.length,
                                            response: (inject_write_errors > 0) ? 2'b10 : 2'b00,
-                                           due: cycle + longint'(pick(b_delay_max))});
+                                           due: cycle + longint'(b_delay_min) + longint'(pick(b_delay_max))});
                 if (inject_write_errors > 0) begin
                     inject_write_errors--;
                     write_errors_sent++;
@@ -303,7 +328,7 @@ module vcap_axi_slave (
             read_queue.push_back('{address: axi_araddr, length: axi_arlen[3:0], beat: 4'd0,
                                    due: cycle + 2 + longint'(pick(r_delay_max))});
             reads_outstanding++;
-            if (reads_outstanding > 4)
+            if (reads_outstanding > read_limit)
                 vcap_tb.fail($sformatf("%0d read bursts outstanding", reads_outstanding));
             vcap_tb.observe_read_burst(axi_araddr, axi_arlen[3:0]);
         end
@@ -313,6 +338,10 @@ module vcap_axi_slave (
             read_burst_t burst;
             burst = read_queue[0];
             r_shown = 0;
+            if (r_beats_before_hold > 0) begin
+                r_beats_before_hold--;
+                if (r_beats_before_hold == 0) hold_r = 1;
+            end
             if (burst.beat == burst.length) begin
                 void'(read_queue.pop_front());
                 reads_outstanding--;

@@ -18,15 +18,20 @@ module vcap_config_driver #(
     localparam logic [3:0] OP_DATA = 4'd3;
     localparam logic [3:0] OP_ERROR = 4'hE;
     localparam int TIMEOUT = 4000;
+    localparam int READY_TIMEOUT = 100;
 
     // controls, set by the test
     int rx_gap_percent = 0;
     int tx_ready_percent = 100;
+    bit ready_first = 0;
     int unsigned random_state = 32'h2545_F491;
 
     // request side
     bit     rx_busy = 0;
     int     words_accepted = 0;
+    realtime accept_times[$];
+    int     longest_hold = 0;
+    bit     ready_seen = 0;
 
     // the word on offer and the response ready, set by the tasks and driven onto the ports by one process
     logic        offer_valid = 1'b0;
@@ -100,6 +105,20 @@ module vcap_config_driver #(
             offer_valid = 1'b0;
             @(posedge sink_clk);
         end
+
+        // a sender that raises valid only once it has seen ready at an edge
+        if (ready_first) begin
+            waited = 0;
+            offer_valid = 1'b0;
+            while (!ready_seen) begin
+                @(posedge sink_clk);
+                ready_seen = cfg_rx_rdy;
+                waited++;
+                if (waited == READY_TIMEOUT)
+                    vcap_tb.fail($sformatf("cfg_rx_rdy stayed low for %0d sink_clk cycles with cfg_rx_vld low, so a sender that waits for ready never sends",
+                                           READY_TIMEOUT));
+            end
+        end
         offer_valid = 1'b1;
         offer_sop = sop;
         offer_data = word;
@@ -120,8 +139,11 @@ module vcap_config_driver #(
                 break;
             end
         end
+        ready_seen = !lost;
         if (!lost) begin
             words_accepted++;
+            accept_times.push_back($realtime);
+            if (waited > longest_hold) longest_hold = waited;
         end
     endtask
 
@@ -134,6 +156,10 @@ module vcap_config_driver #(
     task automatic lock();
         while (rx_busy) @(posedge sink_clk);
         rx_busy = 1;
+        if (ready_first) begin
+            @(posedge sink_clk);
+            ready_seen = cfg_rx_rdy;
+        end
     endtask
 
     task automatic unlock();
@@ -147,6 +173,17 @@ module vcap_config_driver #(
         lost = 0;
         foreach (words[i]) begin
             offer_word(words[i], i == 0, lost);
+            if (lost) break;
+        end
+        unlock();
+    endtask
+
+    // words back to back, sop where given
+    task automatic send_stream(input logic [31:0] words[$], input bit sops[$], output bit lost);
+        lock();
+        lost = 0;
+        foreach (words[i]) begin
+            offer_word(words[i], sops[i], lost);
             if (lost) break;
         end
         unlock();

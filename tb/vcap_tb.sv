@@ -49,6 +49,17 @@ module vcap_tb;
     localparam int EXPECT_DROP = 1;
     localparam int EXPECT_EITHER = 2;
 
+    // A domain's closing flag rises on the third edge of its own clock after the pin falls. A
+    // neighbour returns the acknowledge on the fifth edge of its own clock after that (two
+    // synchronizer stages, two re-timing flops, the acknowledge flop), on the sixth into core,
+    // which synchronizes with three stages. An idle mem domain takes a seventh, because the AXI4
+    // master registers its quiet flag before the acknowledge flop takes it.
+    localparam int CLOSING_EDGE = 3;
+    localparam int VID_ACK_EDGES = 5;
+    localparam int SINK_ACK_EDGES = 5;
+    localparam int MEM_ACK_EDGES = 7;
+    localparam int CORE_ACK_EDGES = 6;
+
     localparam int SENT_PENDING = 0;
     localparam int SENT_COMPLETE = 1;
     localparam int SENT_DROPPED = 2;
@@ -240,16 +251,20 @@ module vcap_tb;
         .cfg_tx_rdy (cfg_tx_rdy)
     );
 
-    // clocks; half periods are whole picoseconds, so core_clk and vid_clk keep their exact 1:4 ratio
+    // clocks; half periods are whole picoseconds, so core_clk and vid_clk keep their exact 1:4 ratio.
+    // a clock that a test holds stays high and keeps its grid
     real core_period = 0.84175;
     real core_half;
     bit  test_clock_running = 0;
+    bit  core_clock_held = 0;
+    bit  mem_clock_held = 0;
+    bit  sink_clock_held = 0;
 
     initial begin
         void'($value$plusargs("period_ns=%f", core_period));
         core_half = real'($rtoi(core_period * 500.0 + 0.5)) / 1000.0;
         core_period = 2.0 * core_half;
-        forever #(core_half) core_clk = ~core_clk;
+        forever #(core_half) core_clk = core_clock_held | ~core_clk;
     end
 
     // vid_clk runs faster than the core only where a test overruns the ingress FIFO on purpose. A test
@@ -267,7 +282,7 @@ module vcap_tb;
 
     initial begin
         #0.13;
-        forever #(MEM_PERIOD / 2.0) mem_clk = ~mem_clk;
+        forever #(MEM_PERIOD / 2.0) mem_clk = mem_clock_held | ~mem_clk;
     end
 
     // sink_clk runs slower than nominal only where a test needs a slow emulator
@@ -275,7 +290,7 @@ module vcap_tb;
 
     initial begin
         #1.7;
-        forever #(sink_period / 2.0) sink_clk = ~sink_clk;
+        forever #(sink_period / 2.0) sink_clk = sink_clock_held | ~sink_clk;
     end
 
     // test_clk runs only where a test asks for it. With test_mode 1 it follows sink_clk, so that the
@@ -329,9 +344,16 @@ module vcap_tb;
         return low + int'(next_random() % (high - low + 1));
     endfunction
 
+    // each phase of a run has its own time limit
+    realtime watchdog_end = 400000.0;
+    string   phase_name = "";
+
     initial begin
-        #400000.0;
-        fail("watchdog: the test did not finish within 400 us");
+        forever begin
+            #1000.0;
+            if ($realtime > watchdog_end)
+                fail($sformatf("watchdog: %s did not finish in time", phase_name == "" ? "the test" : phase_name));
+        end
     end
 
     // case files
@@ -352,6 +374,8 @@ module vcap_tb;
     int          record_pixel_base [MAX_RECORDS];
     int          record_words [MAX_RECORDS];
     int          record_image_base [MAX_RECORDS];
+    int          record_capture_rate [MAX_RECORDS];
+    int          record_drop_rate [MAX_RECORDS];
 
     function automatic int load_case(input string name);
         string path;
@@ -387,8 +411,10 @@ module vcap_tb;
             record_width[r] = case_words[index];
             record_height[r] = case_words[index + 1];
             record_packets[r] = case_words[index + 2];
-            record_packet_base[r] = index + 3;
-            index += 3 + 9 * record_packets[r];
+            record_capture_rate[r] = case_words[index + 3];
+            record_drop_rate[r] = case_words[index + 4];
+            record_packet_base[r] = index + 5;
+            index += 5 + 9 * record_packets[r];
             record_pixel_base[r] = index;
             index += record_width[r] * record_height[r];
             record_words[r] = case_words[index];
@@ -499,6 +525,7 @@ module vcap_tb;
     int read_next = 0;
     bit read_protect = 0;
     int frame_reads = 0;
+    int walks_cut = 0;
 
     function automatic void check_stored_pages(input int page, input logic [39:0] address);
         if (newest_sent >= 0 && page_in_placement(sent_placement[newest_sent], page))
@@ -665,6 +692,7 @@ module vcap_tb;
         end
 
         // a new frame read starts at word 0 of a complete frame
+        if (read_sent >= 0 && read_next < record_words[sent_record[read_sent]]) walks_cut++;
         s = -1;
         for (int k = sent_count - 1; k >= 0 && s < 0; k--)
             if (sent_complete_time[k] < NEVER && sent_lost_time[k] > $realtime - 2000.0
@@ -692,6 +720,11 @@ module vcap_tb;
     int      outputs_black = 0;
     int      outputs_shown = 0;
     int      outputs_oversize = 0;
+
+    // outcome of every output frame compared: start, frame shown (-1 black) and lenient check
+    realtime output_start [$];
+    int      output_shown [$];
+    bit      output_lenient [$];
 
     function automatic void lenient(input realtime from, input realtime to);
         lenient_from.push_back(from);
@@ -774,6 +807,9 @@ module vcap_tb;
             return;
         end
         outputs_checked++;
+        output_start.push_back(start);
+        output_shown.push_back(matched);
+        output_lenient.push_back(cut);
         if (matched >= 0) begin
             shown_count[matched]++;
             if (fits_raster(matched)) outputs_shown++;
@@ -836,6 +872,14 @@ module vcap_tb;
     end
 
     always @(negedge mem_rst_n) observe_mem_reset();
+
+    realtime axi_closed_until = 0.0;
+
+    always @(posedge mem_clk) begin
+        if ($realtime < axi_closed_until && (axi_awvalid || axi_wvalid || axi_arvalid))
+            fail($sformatf("AXI4 valid (aw %0d, w %0d, ar %0d) %0.1f ns before the end of the quiet window after a 5 ns mem_rst_n pulse, with nothing new to send",
+                           axi_awvalid, axi_wvalid, axi_arvalid, axi_closed_until - $realtime));
+    end
 
     real worst_line_rate = 1.0e9;
     int  full_lines = 0;
@@ -1157,6 +1201,71 @@ module vcap_tb;
             if (lenient_from.size() == 0) expect_register(UNDERRUNS, 32'd0, "UNDERRUNS");
             $display("checked: %0d frames stored and compared, %0d dropped in the write stream, %0d frame reads followed, %0d output frames compared (%0d shown, %0d oversize, %0d black)",
                      completions, abandoned_placements, frame_reads, outputs_checked, outputs_shown, outputs_oversize, outputs_black);
+        endtask
+
+        // a phase of a run, with its own time limit
+        static function automatic void phase(input string name, input real budget);
+            phase_name = name;
+            watchdog_end = $realtime + budget;
+            note({"phase: ", name});
+        endfunction
+
+        // every domain reset together between the phases of a run, as at power-on
+        static task automatic restart();
+            wait_ns(200.0);
+            core_reset_active = 1;
+            forget_frames();
+            u_axi_slave.defaults();
+            u_config.rx_gap_percent = 0;
+            u_config.tx_ready_percent = 100;
+            u_config.ready_first = 0;
+            previous_oversize = 0;
+            start_up();
+            forget_frames();
+            core_reset_active = 0;
+        endtask
+
+        static function automatic real output_period();
+            return real'(u_sink_monitor.h_total() * u_sink_monitor.v_total()) * sink_period;
+        endfunction
+
+        // The output frame in progress when a reset pin falls is checked leniently, and so is the
+        // next one when the pin falls within 3 us of its start. Returns the start of the first output
+        // frame after them, which must have the documented outcome.
+        static function automatic realtime cut_output(input realtime pin_fall);
+            realtime next_start;
+            next_start = u_sink_monitor.frame_start_time + output_period();
+            while (next_start - pin_fall < 3000.0) next_start += output_period();
+            lenient(pin_fall, next_start - 500.0);
+            return next_start;
+        endfunction
+
+        static function automatic string shown_name(input int s);
+            if (s < 0) return "a black frame";
+            return $sformatf("frame %0d (%s)", s, record_name(sent_record[s]));
+        endfunction
+
+        // the first output frame compared that started after a time: the frame shown, or -1 for black
+        static task automatic expect_output_after(input realtime after, input int expected, input string what);
+            realtime limit;
+            int k;
+            limit = $realtime + 60000.0;
+            k = -1;
+            while (k < 0) begin
+                foreach (output_start[i])
+                    if (k < 0 && output_start[i] > after) k = i;
+                if (k >= 0) break;
+                if ($realtime > limit) begin
+                    fail({"no output frame was compared after ", what});
+                    return;
+                end
+                @(posedge sink_clk);
+            end
+            if (output_lenient[k])
+                fail($sformatf("the output frame after %s (start %0.1f ns) was checked only leniently", what, output_start[k]));
+            else if (output_shown[k] != expected)
+                fail($sformatf("the output frame after %s (start %0.1f ns) shows %s, expected %s", what, output_start[k],
+                               shown_name(output_shown[k]), shown_name(expected)));
         endtask
 
         // pixels_per_kcycle is measured at the ingress, the only place where the ports show the core's pace.
@@ -1492,6 +1601,8 @@ module vcap_tb;
             int status;
             logic [31:0] values[$];
             realtime pin_fall;
+            realtime short_next;
+            realtime long_next;
             c = load_case("replay");
             standard_setup(c, 8);
             small_video_timing();
@@ -1501,10 +1612,11 @@ module vcap_tb;
             send_frame(case_first_record[c], EXPECT_CAPTURE);
             wait_output_start();
             send_frame(case_first_record[c] + 1, EXPECT_CAPTURE);
-            wait_output_start();
 
-            // reads held at the slave, then a write burst stalled by WREADY
-            u_axi_slave.hold_r = 1;
+            // reads held at the slave inside the first line of the next frame read, so that the
+            // raster underruns, then a write burst stalled by WREADY
+            u_axi_slave.r_beats_before_hold = HEADER_WORDS + 2;
+            wait_output_start();
             fork
                 send_frame(case_first_record[c] + 2, EXPECT_EITHER);
                 begin
@@ -1519,7 +1631,7 @@ module vcap_tb;
             off_edge();
             pin_fall = $realtime;
             core_reset_active = 1;
-            lenient(pin_fall, pin_fall + 40000.0);
+            short_next = cut_output(pin_fall);
             core_rst_n = 1'b0;
             #25.3;
             core_rst_n = 1'b1;
@@ -1574,7 +1686,7 @@ module vcap_tb;
             off_edge();
             pin_fall = $realtime;
             core_reset_active = 1;
-            lenient(pin_fall, pin_fall + 40000.0);
+            long_next = cut_output(pin_fall);
             core_rst_n = 1'b0;
             wait_ns(200.0);
             core_request_open = NEVER;
@@ -1595,6 +1707,10 @@ module vcap_tb;
             forget_frames();
             core_reset_active = 0;
             expect_register(FRAMES_CAPTURED, 32'd0, "FRAMES_CAPTURED after the second core reset");
+
+            // every slot is free after a core reset, so the next output frame is black
+            expect_output_after(short_next - 100.0, -1, "a short core reset");
+            expect_output_after(long_next - 100.0, -1, "a long core reset");
         endtask
 
         // core_rst_n rises a quarter period after a rising core_clk edge, so that the eighth rising edge
@@ -1619,12 +1735,15 @@ module vcap_tb;
             int c;
             int awaiting;
             int headers;
+            int newest;
             realtime pin_fall;
+            realtime next_start;
             c = load_case("replay");
             standard_setup(c, 8);
             small_video_timing();
-            standard_raster(1, 1);
             set_capture(1);
+            short_mem_reset(c);
+            standard_raster(1, 1);
             for (int f = 0; f < 3; f++) begin
                 wait_output_start();
                 wait_ns(1000.0);
@@ -1645,7 +1764,8 @@ module vcap_tb;
                         @(posedge mem_clk);
                     off_edge();
                     pin_fall = $realtime;
-                    lenient(pin_fall, pin_fall + 2 * 11220.0);
+                    next_start = cut_output(pin_fall);
+                    newest = newest_sent;
                     mem_rst_n = 1'b0;
                     #150.7;
                     mem_rst_n = 1'b1;
@@ -1653,6 +1773,23 @@ module vcap_tb;
                     u_axi_slave.hold_header_b = 0;
                 end
             join
+            expect_output_after(next_start - 100.0, newest, "a mem reset in the middle of a frame read");
+
+            // a mem reset while a frame is shown: the reads stop inside its first line, the raster
+            // underruns and drains, and the cut frame never writes its last word
+            wait_output_done();
+            u_axi_slave.r_beats_before_hold = HEADER_WORDS + 2;
+            wait_output_start();
+            while (u_sink_monitor.line_count < 2) @(posedge sink_clk);
+            off_edge();
+            pin_fall = $realtime;
+            next_start = cut_output(pin_fall);
+            newest = newest_sent;
+            mem_rst_n = 1'b0;
+            #40.3;
+            mem_rst_n = 1'b1;
+            u_axi_slave.hold_r = 0;
+            expect_output_after(next_start - 100.0, newest, "a mem reset while a frame is shown");
 
             // the frame before stays the newest complete frame and is replayed; capture resumes
             wait_output_done();
@@ -1667,6 +1804,38 @@ module vcap_tb;
             wait_output_done();
             expect_register(FRAMES_CAPTURED, 32'd3, "FRAMES_CAPTURED");
             expect_quiet_pool(8, pages_of(newest_sent));
+        endtask
+
+        // A 5 ns pulse on mem_rst_n while a write address waits for axi_awready, with the raster
+        // stopped, so no read is due. The slave holds its readies low through the pulse and for 8
+        // cycles after it, past the release of the reset request. The port must stay closed until
+        // the master's reset has ended, and the address must not come back after it, because its
+        // frame is dropped.
+        static task automatic short_mem_reset(input int c);
+            u_axi_slave.aw_ready_percent = 0;
+            u_axi_slave.ready_in_reset = 0;
+            fork
+                send_frame(case_first_record[c], EXPECT_DROP);
+                begin
+                    int waiting;
+                    waiting = 0;
+                    while (waiting < 8) begin
+                        @(posedge mem_clk);
+                        waiting = axi_awvalid ? waiting + 1 : 0;
+                    end
+                    if (!u_video_source.busy) fail("the frame ended before its first write address was held");
+                    off_edge();
+                    axi_closed_until = $realtime + 1000.0;
+                    mem_rst_n = 1'b0;
+                    #5.0;
+                    mem_rst_n = 1'b1;
+                    repeat (8) @(posedge mem_clk);
+                    u_axi_slave.aw_ready_percent = 100;
+                    u_axi_slave.ready_in_reset = 1;
+                end
+            join
+            wait_ns(1000.0);
+            expect_register(DROP_STAGING, 32'd1, "DROP_STAGING after a short mem reset during capture");
         endtask
 
         static task automatic test_reset_vid();
@@ -1714,7 +1883,9 @@ module vcap_tb;
             bit lost;
             logic [31:0] values[$];
             int status;
+            int newest;
             realtime pin_fall;
+            realtime enabled;
             c = load_case("replay");
             standard_setup(c, 8);
             small_video_timing();
@@ -1740,7 +1911,6 @@ module vcap_tb;
                     while (u_config.words_accepted < accepted + 3) @(posedge sink_clk);
                     off_edge();
                     pin_fall = $realtime;
-                    lenient(pin_fall, pin_fall + 30000.0);
                     sink_rst_n = 1'b0;
                     u_sink_monitor.timing_check = 0;
                     #300.3;
@@ -1757,8 +1927,13 @@ module vcap_tb;
             expect_register(CTRL, 32'd1, "CTRL after the sink reset");
             expect_register(FRAMES_CAPTURED, 32'd1, "FRAMES_CAPTURED after the sink reset");
 
+            // the first output frame after the raster is enabled again shows the newest frame
             standard_raster(1, 1);
+            lenient(pin_fall, $realtime);
+            enabled = $realtime;
+            newest = newest_sent;
             wait_output_done();
+            expect_output_after(enabled, newest, "a sink reset");
             send_frame(case_first_record[c] + 2, EXPECT_CAPTURE);
             wait_output_start();
             wait_ns(1000.0);
@@ -1885,6 +2060,8 @@ module vcap_tb;
             u_config.tx_ready_percent = 100;
             u_config.rx_gap_percent = 0;
             expect_register(CFG_ERRORS, 32'd5, "CFG_ERRORS");
+            test_config_port();
+            expect_register(CFG_ERRORS, 32'd5, "CFG_ERRORS");
             test_clock_running = 0;
 
             // With test_mode 1 and scan_en 0 every domain runs on test_clk. vid_clk is held high, so only
@@ -1915,6 +2092,7 @@ module vcap_tb;
             int infoframes;
             int over;
             c = load_case("packets");
+            check_displayport_frame(case_first_record[c] + 4);
             standard_setup(c, 8);
             small_video_timing();
             standard_raster(1, 1);
@@ -1947,6 +2125,28 @@ module vcap_tb;
                     fail($sformatf("frame %0d (%s) was never replayed", s, record_name(sent_record[s])));
         endtask
 
+        // DisplayPort InfoFrames with the type moved from HB1 to HB0 are kept, and unmapped ones
+        // (HB0 = 0x00, type in HB1) are discarded without a count; the replay shows the kept ones
+        static function automatic void check_displayport_frame(input int record);
+            int mapped;
+            int unmapped;
+            int infoframes;
+            logic [31:0] first;
+            mapped = 0;
+            unmapped = 0;
+            infoframes = 0;
+            for (int p = 0; p < record_packets[record]; p++) begin
+                first = frame_packet_word(record, p, 0);
+                if (first[7]) infoframes++;
+                if (first[7] && first[15:8] == 8'h00) mapped++;
+                if (first[7:0] == 8'h00 && first[15]) unmapped++;
+            end
+            if (mapped == 0 || unmapped == 0)
+                fail($sformatf("%s has %0d mapped and %0d unmapped DisplayPort InfoFrames", record_name(record), mapped, unmapped));
+            if (kept_packets(record) != infoframes)
+                fail($sformatf("%s keeps %0d packets, %0d have bit 7 of HB0 set", record_name(record), kept_packets(record), infoframes));
+        endfunction
+
         static task automatic test_random();
             int c;
             int domain;
@@ -1974,8 +2174,13 @@ module vcap_tb;
             u_video_source.v_front = random_range(0, 2);
             domain = random_range(0, 3);
             reset_frame = random_range(1, case_frames[c] - 2);
+            note($sformatf("draw: %0d pages, ready AW %0d%% W %0d%% AR %0d%%, B %0d%% after 0 to %0d cycles, R %0d%% after 0 to %0d cycles, reset of domain %0d at frame %0d",
+                           pages, u_axi_slave.aw_ready_percent, u_axi_slave.w_ready_percent, u_axi_slave.ar_ready_percent,
+                           u_axi_slave.b_valid_percent, u_axi_slave.b_delay_max, u_axi_slave.r_valid_percent,
+                           u_axi_slave.r_delay_max, domain, reset_frame));
             standard_raster(1, 1);
             set_capture(1);
+            staging_frames(c);
             for (int f = 0; f < case_frames[c]; f++) begin
                 int record;
                 record = case_first_record[c] + f;
@@ -1990,12 +2195,12 @@ module vcap_tb;
                         end
                     join
                 end else begin
-                    send_frame(record, EXPECT_CAPTURE);
+                    send_frame(record, staging_expectation(record));
                 end
             end
             u_axi_slave.inject_write_errors = 1;
             u_axi_slave.inject_read_errors = 1;
-            send_frame(case_first_record[c], EXPECT_CAPTURE);
+            send_frame(case_first_record[c], staging_expectation(case_first_record[c]));
             wait_output_start();
             wait_ns(1000.0);
             finish_capture();
@@ -2009,6 +2214,63 @@ module vcap_tb;
             wait_output_done();
             wait_output_done();
             wait_output_done();
+        endtask
+
+        // the outcome that the model's staging rates give a frame at the drawn W share
+        static function automatic int staging_expectation(input int record);
+            int rate;
+            rate = 10 * u_axi_slave.w_ready_percent;
+            if (rate >= record_capture_rate[record]) return EXPECT_CAPTURE;
+            if (record_drop_rate[record] != 0 && rate <= record_drop_rate[record]) return EXPECT_DROP;
+            return EXPECT_EITHER;
+        endfunction
+
+        // the loops over the case's frames are functions, because in Verilator 5.046 a task can
+        // read a stale local after a loop of its own that calls a function
+        static function automatic int captured_at_any_rate(input int c);
+            int found;
+            found = -1;
+            for (int r = case_first_record[c]; r < case_first_record[c] + case_frames[c]; r++)
+                if (record_words[r] != 0 && record_capture_rate[r] == 0) found = r;
+            return found;
+        endfunction
+
+        static function automatic int frames_in_band(input int c);
+            int count;
+            count = 0;
+            for (int r = case_first_record[c]; r < case_first_record[c] + case_frames[c]; r++)
+                if (staging_expectation(r) == EXPECT_EITHER) count++;
+            return count;
+        endfunction
+
+        // Every frame of the case back to back at the drawn AXI4 rates, then one that any W share
+        // captures. The case file gives each frame the W share at and above which it is captured and
+        // the one at and below which it is dropped. Between the two, where the cycles that WREADY
+        // happens to be drawn high decide, the model gives no count, so DROP_STAGING must equal the
+        // frames seen dropped, and a drop must be allowed by the frame's rates.
+        static task automatic staging_frames(input int c);
+            int first;
+            int closer;
+            int dropped;
+            int either;
+            first = sent_count;
+            closer = captured_at_any_rate(c);
+            either = frames_in_band(c);
+            if (closer < 0) fail("the random case has no frame that every W share captures");
+            for (int r = case_first_record[c]; r < case_first_record[c] + case_frames[c]; r++)
+                send_frame(r, staging_expectation(r));
+            send_frame(closer, EXPECT_CAPTURE);
+            finish_capture();
+            dropped = 0;
+            for (int s = first; s < sent_count; s++)
+                if (sent_state[s] == SENT_DROPPED) dropped++;
+            note($sformatf("W share %0d%%: %0d of %0d frames dropped, %0d of them in the model's band",
+                           u_axi_slave.w_ready_percent, dropped, sent_count - first, either));
+            expect_register(DROP_STAGING, 32'(dropped), "DROP_STAGING against the frames seen dropped");
+            expect_register(DROP_BUDGET, 32'd0, "DROP_BUDGET");
+            expect_register(DROP_NO_PAGE, 32'd0, "DROP_NO_PAGE");
+            expect_register(DROP_MALFORMED, 32'd0, "DROP_MALFORMED");
+            set_capture(1);
         endtask
 
         // a reset of one domain in mid-traffic, and what the host does after it
@@ -2055,6 +2317,269 @@ module vcap_tb;
             note($sformatf("reset of domain %0d", domain));
         endtask
 
+        // Resets with the neighbour clocks running only until they have returned the acknowledge,
+        // then held. The domain must still leave reset, because nothing after the acknowledge needs
+        // them. After the core reset a request waiting at cfg_rx is taken on the sixth sink_clk edge
+        // once sink_clk runs again: four edges carry the fallen closing flag in and one sets ready.
+        // A core still waiting for sink_clk would take at least one edge more.
+        static task automatic test_stopped_clocks();
+            logic [31:0] values[$];
+            int status;
+            int edges;
+            int accepted;
+
+            // core reset, vid_clk, mem_clk and sink_clk held after their acknowledge
+            write_register(FRAME_BUDGET, 32'h0001_2345);
+            expect_register(FRAME_BUDGET, 32'h0001_2345, "FRAME_BUDGET");
+            off_edge();
+            core_reset_active = 1;
+            core_rst_n = 1'b0;
+            fork
+                begin
+                    #20.3;
+                    core_rst_n = 1'b1;
+                end
+                begin
+                    repeat (CLOSING_EDGE) @(posedge core_clk);
+                    fork
+                        begin
+                            repeat (VID_ACK_EDGES) @(posedge vid_clk);
+                            vid_clock_held = 1;
+                        end
+                        begin
+                            repeat (MEM_ACK_EDGES) @(posedge mem_clk);
+                            mem_clock_held = 1;
+                        end
+                        begin
+                            repeat (SINK_ACK_EDGES) @(posedge sink_clk);
+                            sink_clock_held = 1;
+                        end
+                    join
+                end
+            join
+            wait_ns(300.0);
+            accepted = u_config.words_accepted;
+            fork
+                u_config.read_words(FRAME_BUDGET, 1, values, status);
+                begin
+                    #1.0;
+                    sink_clock_held = 0;
+                    edges = 0;
+                    while (u_config.words_accepted == accepted && edges < 20) begin
+                        @(posedge sink_clk);
+                        #0.05;
+                        edges++;
+                    end
+                    if (edges != 6)
+                        fail($sformatf("a core reset with vid_clk, mem_clk and sink_clk held after %0d, %0d and %0d edges: a waiting request was taken on sink_clk edge %0d after the restart, expected 6",
+                                       VID_ACK_EDGES, MEM_ACK_EDGES, SINK_ACK_EDGES, edges));
+                end
+            join
+            if (status != 0 || values[0] != 0)
+                fail($sformatf("FRAME_BUDGET read with vid_clk and mem_clk held after a core reset: status %0d, value %h", status, values[0]));
+            vid_clock_held = 0;
+            mem_clock_held = 0;
+            core_reset_active = 0;
+            wait_ns(200.0);
+
+            // sink reset, core_clk held after its acknowledge; RASTER_CTRL returns to 0x6
+            write_register(RASTER_CTRL, 32'h2);
+            expect_register(RASTER_CTRL, 32'h2, "RASTER_CTRL");
+            off_edge();
+            sink_rst_n = 1'b0;
+            repeat (CLOSING_EDGE) @(posedge sink_clk);
+            repeat (CORE_ACK_EDGES) @(posedge core_clk);
+            core_clock_held = 1;
+            #2.1;
+            sink_rst_n = 1'b1;
+            status = -1;
+            fork
+                u_config.read_words(RASTER_CTRL, 1, values, status);
+                begin
+                    repeat (60) @(posedge sink_clk);
+                    if (status == -1)
+                        fail($sformatf("no sink reset end within 60 sink_clk cycles with core_clk held from its edge %0d", CORE_ACK_EDGES));
+                end
+            join
+            if (status != 0 || values[0] != 32'h6)
+                fail($sformatf("RASTER_CTRL read with core_clk held after a sink reset: status %0d, value %h", status, values[0]));
+            core_clock_held = 0;
+            wait_ns(200.0);
+
+            // mem reset, core_clk held after its acknowledge; axi_rready rises when the master's reset ends
+            off_edge();
+            mem_rst_n = 1'b0;
+            repeat (CLOSING_EDGE) @(posedge mem_clk);
+            repeat (CORE_ACK_EDGES) @(posedge core_clk);
+            core_clock_held = 1;
+            #1.3;
+            mem_rst_n = 1'b1;
+            edges = 0;
+            while (!axi_rready && edges < 200) begin
+                @(posedge mem_clk);
+                edges++;
+            end
+            if (!axi_rready || edges == 0)
+                fail($sformatf("axi_rready is %0d %0d mem_clk cycles after a mem reset with core_clk held from its edge %0d",
+                               axi_rready, edges, CORE_ACK_EDGES));
+            note($sformatf("mem reset with core_clk held: axi_rready high %0d mem_clk cycles after the pin rose", edges));
+            core_clock_held = 0;
+            wait_ns(200.0);
+            expect_register(FRAME_BUDGET, 32'h0, "FRAME_BUDGET");
+        endtask
+
+        // An oversize frame is drained at one word per sink_clk cycle, so its walk outlasts the output
+        // frame and the next output frame start aborts it. The cut frame never writes its last word,
+        // so its drain ends at the next FRAME_INFO word, and the frame that completed meanwhile must be
+        // shown in that next output frame.
+        static task automatic test_walk_abort();
+            int c;
+            int replacement;
+            int cut_before;
+            realtime start;
+            c = load_case("random_1");
+            standard_setup(c, 8);
+            small_video_timing();
+            standard_raster(1, 1);
+            set_capture(1);
+            wait_output_start();
+            wait_ns(1000.0);
+            send_frame(case_first_record[c] + 5, EXPECT_CAPTURE);
+            finish_capture();
+            wait_output_start();
+            cut_before = walks_cut;
+            wait_ns(1000.0);
+            set_capture(1);
+            replacement = sent_count;
+            send_frame(case_first_record[c] + 2, EXPECT_CAPTURE);
+            finish_capture();
+            wait_output_start();
+            start = u_sink_monitor.frame_start_time;
+            wait_output_done();
+            if (walks_cut == cut_before) fail("the walk of the oversize frame was not cut by the next output frame start");
+            expect_output_after(start - 100.0, replacement, "an output frame start that cut the walk of an oversize frame");
+            expect_register(UNDERRUNS, 32'd0, "UNDERRUNS");
+            expect_at_least(BLACK_OVERSIZE, 32'd1, "BLACK_OVERSIZE");
+        endtask
+
+        // Write responses 150 mem_clk cycles after WLAST, WREADY always high, and two 3840-pixel
+        // lines of 66-bit pixels at the 4K120 line rate, which need 0.613 words per ns while they run
+        static task automatic test_write_latency();
+            int c;
+            logic [31:0] value;
+            c = load_case("escape_heavy");
+            configure_tables(c);
+            configure_pool(4, -1);
+            set_budget(32'hFFFF_FFFF);
+            line_rate_video_timing();
+            u_axi_slave.b_delay_min = 150;
+            u_axi_slave.writes_outstanding_peak = 0;
+            set_capture(1);
+            send_frame(case_first_record[c], EXPECT_CAPTURE);
+            send_frame(case_first_record[c] + 1, EXPECT_CAPTURE);
+            read_register(DROP_STAGING, value);
+            if (value != 0)
+                fail($sformatf("DROP_STAGING is %0d after a 3840 x 2 frame of 66-bit pixels with write responses 150 cycles after WLAST, %0d bursts outstanding at most",
+                               value, u_axi_slave.writes_outstanding_peak));
+            finish_capture();
+            expect_register(FRAMES_CAPTURED, 32'd2, "FRAMES_CAPTURED");
+            expect_register(DROP_STAGING, 32'd0, "DROP_STAGING");
+            note($sformatf("write responses 150 cycles late: %0d bursts outstanding at most", u_axi_slave.writes_outstanding_peak));
+            u_axi_slave.b_delay_min = 0;
+        endtask
+
+        // cfg_rx as a valid and ready port: words back to back, a sender that raises valid only once it
+        // has seen ready, and words held while the receive buffer is full
+        static task automatic test_config_port();
+            logic [31:0] stream[$];
+            bit          sops[$];
+            logic [31:0] timing[$];
+            logic [31:0] pool[$];
+            logic [31:0] values[$];
+            logic [31:0] expected[$];
+            realtime     taken[$];
+            bit lost;
+            int first;
+            int ticket;
+            int epoch;
+            int status;
+            int cycles;
+
+            // a write of the eight raster timing registers and one of five core registers, back to back
+            timing = '{32'h0000_0F01, 32'h0000_0E02, 32'h0000_0D03, 32'h0000_0C04, 32'h0000_0B05, 32'h0000_0A06,
+                       32'h0000_0907, 32'h0000_0808};
+            pool = '{32'h0, 32'h0BAD_CAFE, 32'h0000_0123, 32'h0000_0045, 32'h0000_0367};
+            stream.push_back({4'h1, 12'd8, H_ACTIVE});
+            sops.push_back(1'b1);
+            foreach (timing[i]) begin
+                stream.push_back(timing[i]);
+                sops.push_back(1'b0);
+            end
+            stream.push_back({4'h1, 12'd5, CTRL});
+            sops.push_back(1'b1);
+            foreach (pool[i]) begin
+                stream.push_back(pool[i]);
+                sops.push_back(1'b0);
+            end
+            first = u_config.accept_times.size();
+            u_config.send_stream(stream, sops, lost);
+            for (int i = 0; i < stream.size(); i++) taken.push_back(u_config.accept_times[first + i]);
+            cycles = int'((taken[stream.size() - 1] - taken[0]) / sink_period + 0.5) + 1;
+            note($sformatf("cfg_rx took %0d words back to back in %0d sink_clk cycles", stream.size(), cycles));
+
+            // headers and sink register words leave the buffer at once, core data words after four cycles
+            for (int i = 1; i < 1 + timing.size() + 2; i++)
+                if (taken[i] - taken[i - 1] > 1.5 * sink_period)
+                    fail($sformatf("cfg_rx took word %0d of a back-to-back stream %0.0f sink_clk cycles after the word before, expected 1",
+                                   i, (taken[i] - taken[i - 1]) / sink_period));
+            for (int i = 4; i < stream.size(); i++)
+                if (taken[i] - taken[i - 4] > 5.5 * sink_period)
+                    fail($sformatf("cfg_rx took words %0d to %0d of a back-to-back stream in %0.0f sink_clk cycles, expected at most 5",
+                                   i - 4, i, (taken[i] - taken[i - 4]) / sink_period + 1.0));
+            read_words(H_ACTIVE, 8, values);
+            foreach (timing[i])
+                if (values[i] != timing[i]) fail($sformatf("register %h reads %h after a back-to-back write of %h", H_ACTIVE + 16'(i), values[i], timing[i]));
+            read_words(CTRL, 5, values);
+            expected = '{32'h0, 32'h0BAD_CAFE, 32'h0000_0123, 32'h0000_0045, 32'h0000_0367};
+            foreach (expected[i])
+                if (values[i] != expected[i]) fail($sformatf("register %h reads %h after a back-to-back write, expected %h", CTRL + 16'(i), values[i], expected[i]));
+
+            // a sender that waits for ready; the old handshake never raised ready without valid
+            u_config.ready_first = 1;
+            timing = '{32'h0000_0060, 32'h0000_0002, 32'h0000_0002, 32'h0000_0002, 32'h0000_0008, 32'h0000_0001,
+                       32'h0000_0001, 32'h0000_0001};
+            write_words(H_ACTIVE, timing);
+            read_words(H_ACTIVE, 8, values);
+            foreach (timing[i])
+                if (values[i] != timing[i]) fail($sformatf("register %h reads %h after a write from a sender that waits for ready", H_ACTIVE + 16'(i), values[i]));
+            u_config.ready_first = 0;
+
+            // responses held back, so the parser stops and the buffer fills; each word offered then
+            // waits with valid high and must be taken exactly once
+            u_config.tx_ready_percent = 0;
+            u_config.longest_hold = 0;
+            u_config.request_read(H_ACTIVE, 8, ticket, epoch, lost);
+            values = '{32'h0000_0111, 32'h0000_0222, 32'h0000_0333, 32'h0000_0444, 32'h0000_0555, 32'h0000_0666,
+                       32'h0000_0777, 32'h0000_0888};
+            fork
+                u_config.write_words(H_ACTIVE, values, lost);
+                begin
+                    wait_ns(80.0 * sink_period);
+                    u_config.tx_ready_percent = 100;
+                end
+            join
+            u_config.collect_read(H_ACTIVE, 8, ticket, epoch, expected, status);
+            if (status != 0) fail("a read answered while cfg_tx was held failed");
+            foreach (timing[i])
+                if (expected[i] != timing[i]) fail($sformatf("register %h read before a held write is %h, expected %h", H_ACTIVE + 16'(i), expected[i], timing[i]));
+            if (u_config.longest_hold < 40)
+                fail($sformatf("no request word was held at cfg_rx for 40 cycles (longest %0d)", u_config.longest_hold));
+            read_words(H_ACTIVE, 8, expected);
+            foreach (values[i])
+                if (expected[i] != values[i]) fail($sformatf("register %h reads %h after a write held at cfg_rx, expected %h", H_ACTIVE + 16'(i), expected[i], values[i]));
+            note($sformatf("cfg_rx held a word for %0d sink_clk cycles", u_config.longest_hold));
+        endtask
+
     endclass
 
     initial begin
@@ -2069,13 +2594,36 @@ module vcap_tb;
         case (test_name)
             "workload": host::test_workload();
             "replay": host::test_replay();
-            "drops": host::test_drops();
-            "pool": host::test_pool();
+            "drops_pool": begin
+                host::phase("drops", 200000.0);
+                host::test_drops();
+                host::phase("pool", 300000.0);
+                host::restart();
+                host::test_pool();
+                host::phase("late write responses", 150000.0);
+                host::restart();
+                host::test_write_latency();
+            end
             "mode_change": host::test_mode_change();
-            "reset_core": host::test_reset_core();
-            "reset_mem": host::test_reset_mem();
-            "reset_vid": host::test_reset_vid();
-            "reset_sink": host::test_reset_sink();
+            "resets": begin
+                host::phase("stopped clocks", 50000.0);
+                host::test_stopped_clocks();
+                host::phase("core reset", 250000.0);
+                host::restart();
+                host::test_reset_core();
+                host::phase("mem reset", 250000.0);
+                host::restart();
+                host::test_reset_mem();
+                host::phase("vid reset", 150000.0);
+                host::restart();
+                host::test_reset_vid();
+                host::phase("sink reset", 200000.0);
+                host::restart();
+                host::test_reset_sink();
+                host::phase("walk abort", 150000.0);
+                host::restart();
+                host::test_walk_abort();
+            end
             "config": host::test_config();
             "packets": host::test_packets();
             "random": host::test_random();
