@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 STAGE = STAGE_SETTINGS="$(DONT_USE) $(VERILOG_FILES)" scripts/stage.sh
 
 .PHONY: all synth outline floorplan global_place place cts global_route route final early place_checks check_targets \
-  test signoff measure scan_shift scan_shift_selftest model xcheck clean
+  test signoff measure scan_shift scan_shift_selftest handoff proof model xcheck clean
 
 all: final
 
@@ -28,7 +28,7 @@ all: final
 synth:
 	$(STAGE) $(STAMPS)/synth $(RESULTS)/1_synth.odb \
 	  "$(ORFS) do-yosys-canonicalize do-yosys do-1_synth" \
-	  $(or $(VERILOG_FILES),rtl) flow/config.mk constraints/vcap_flow.sdc
+	  $(or $(VERILOG_FILES),rtl) flow/synth.mk flow/synth_memories.tcl constraints/vcap_flow.sdc
 
 outline: synth
 	@if [ -f $(OUTLINE_TCL) ]; then \
@@ -93,13 +93,20 @@ check_targets:
 early:
 	$(SIGNOFF) run signoff/vcap.toml --early $(EARLY_ODB)
 
-# the landing test
+# the landing test: the function groups run beside the flow to global placement
 test:
-	$(SIGNOFF) run signoff/vcap.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) place_checks
-	$(MAKE) early EARLY_ODB=$(RESULTS)/3_3_place_gp.odb
-	$(MAKE) check_targets EARLY_ODB=$(RESULTS)/3_3_place_gp.odb
-	$(MAKE) scan_shift SCAN_SHIFT_ODB=$(RESULTS)/3_3_place_gp.odb
+	mkdir -p $(BUILD)
+	@$(SIGNOFF) run signoff/vcap.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_test \
+	  > $(BUILD)/signoff_test.log 2>&1 & function_job=$$!; \
+	failed=0; \
+	$(MAKE) place_checks && \
+	$(MAKE) early EARLY_ODB=$(RESULTS)/3_3_place_gp.odb && \
+	$(MAKE) check_targets EARLY_ODB=$(RESULTS)/3_3_place_gp.odb && \
+	$(MAKE) scan_shift SCAN_SHIFT_ODB=$(RESULTS)/3_3_place_gp.odb && \
+	$(MAKE) proof || failed=1; \
+	wait $$function_job || failed=1; \
+	cat $(BUILD)/signoff_test.log; \
+	exit $$failed
 
 # the targets that sign-off does not measure, on the final database with its extracted parasitics
 MEASURE = $(BUILD)/measure
@@ -140,6 +147,19 @@ signoff: final
 	$(MAKE) measure
 	$(MAKE) scan_shift
 	$(MAKE) xcheck
+
+# views for chip integration from the final database, each read back by the tool that takes it
+HANDOFF = $(BUILD)/handoff
+handoff:
+	HANDOFF_RESULTS=$(RESULTS) HANDOFF_OUT=$(HANDOFF) FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) HANDOFF_JOBS=2 \
+	  scripts/handoff.sh
+
+# the one surviving mutant (vcap_sram_link, read_bank enable) against the unit as built, at the
+# cycles in which its users sample the read data
+proof:
+	rm -rf $(BUILD)/proof
+	mkdir -p $(BUILD)/proof
+	cd tests/formal && sby -f --prefix $(abspath $(BUILD))/proof/sram_link sram_link_read_bank.sby
 
 model:
 	python3 model/test_model.py

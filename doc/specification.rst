@@ -1013,11 +1013,33 @@ die is 245.808 x 205.740 um. An earlier outline, sized from the first synthesis 
 (13,519.2 um2 of cells, core 253.368 x 211.140 um), left the trimmed design at 46.8%
 utilization and was replaced.
 
-The instance count of each synthesis is recorded in the README. The plan was about 50,000
-instances. At the first synthesis the design had 90,639 standard cells at ``CW_ENTRIES`` = 16,
-86,213 at 8 and 99,307 at 32, and ``CW_ENTRIES`` was set to 8 as the value nearest the planned
-50,000. The design stays well above that figure. Each entry costs about 550 cells, through the
-coder's and the decoder's tables and their match logic.
+The instance count of each synthesis is recorded in the README. The plan of about 50,000
+instances was made before the storage was sized, and it is corrected here from the netlist. At
+``CW_ENTRIES`` = 8 the synthesized design has 73,410 standard cells (run r19): 15,386 flops,
+44,025 logic cells, 13,963 buffers and inverters and 36 clock gates. Outside the SRAMs the
+block's storage is in flops, and each flop brings about 2.9 logic cells of load enable and read
+multiplexing, so the flops and their logic make up about 59,000 of the cells.
+
+=================================  =====
+Unit                               Flops
+=================================  =====
+Decoder (``u_decode``)             1,715
+Allocator and page lists           1,621
+Configuration                      1,412
+Coder (``u_encode``)               1,345
+Reconstruct                        1,061
+Prediction                         1,005
+Packer                             1,000
+Ingress                            970
+AXI4 master                        805
+Staging buffers and FIFOs          3,157
+Raster, reader, unpack, clocks     1,331
+=================================  =====
+
+Each codeword entry costs about 550 cells in the coder's and the decoder's tables and their
+match logic (86,213 cells at 8 entries against 99,307 at 32 in the first synthesis). The
+planned size is therefore about 73,400 + 550 x (``CW_ENTRIES`` - 8) cells, and about 73,400 at
+the value of 8 that the block uses. Nothing is padded or cut to move the count.
 
 Throughput
 ----------

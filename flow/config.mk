@@ -1,33 +1,16 @@
 export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export FLOW_DIR = $(PROJECT_ROOT)/flow
-
-export DESIGN_NAME = vcap
-export DESIGN_NICKNAME = vcap
-export PLATFORM = asap7
-
-# synthesis
-export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
-export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(PROJECT_ROOT)/constraints/vcap_flow.sdc
-export VCAP_SDC = $(SDC_FILE)
-export ASAP7_USE_VT = LVT RVT SLVT
-export CORNER = WC
-export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
-
-# macros
-export MACRO_NAMES = fakeregfile_64x64 fakeregfile_128x64 fakeram_256x128 fakeram7_256x32
-export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
-export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-export GDS_ALLOW_EMPTY = fake.*
+include $(FLOW_DIR)/synth.mk
 
 # corners for repair: the SRAM views are typical only and serve both
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-# margins for what routing adds to the estimates: r13 missed setup by 12 ps, hold by 6 ps and the
+# margins for what routing adds to the estimates: the hold estimate at global route lay above the
+# extracted slack by 12.5 ps (r13) and 12.0 ps (r15) at the 99th percentile of the endpoints within
+# 60 ps, and the ECO on the routed database repairs the rest; r13 missed setup by 12 ps and the
 # 320 ps slew limit by up to 9% after routing
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 15
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 15

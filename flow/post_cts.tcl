@@ -52,6 +52,93 @@ foreach entry $::macro_clock_pins {
 }
 global_connect
 
+# test_clk reaches the four trees through their multiplexers, so in test mode every crossing between
+# trees becomes a path on one clock, timed for hold in shift; the shorter trees get a delay line on
+# their test_clk leg to arrive with the core tree, instead of hold buffers on every crossing
+# the constraints are read only once, after the lines are in, because each reading adds another set
+# of port delays with reference pins; until then the clocks of the placed design's SDC are propagated
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# every 20th register clock pin: the full set takes the timer some twenty minutes
+proc test_clk_means {} {
+  sta::worst_slack_cmd max
+  set sums {}
+  set counts {}
+  set index 0
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[incr index] % 20} continue
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrivals test_clk]} continue
+    foreach domain {core vid mem sink} {
+      if {![dict exists $arrivals ${domain}_clk]} continue
+      dict for {corner seconds} [dict get $arrivals test_clk] {
+        if {![dict exists $sums $domain $corner]} { dict set sums $domain $corner 0 }
+        dict set sums $domain $corner [expr {[dict get $sums $domain $corner] + $seconds}]
+      }
+      dict incr counts $domain
+    }
+  }
+  set means {}
+  dict for {domain corners} $sums {
+    dict for {corner sum} $corners { dict set means $domain $corner [expr {$sum / [dict get $counts $domain] * 1e12}] }
+  }
+  return $means
+}
+
+proc report_test_clk_means {means label} {
+  dict for {domain corners} $means {
+    utl::info FLW 771 "$label: test_clk mean arrival at $domain registers [join [lmap {corner ps} $corners {format "%s %.1f ps" $corner $ps}] {, }]"
+  }
+}
+
+proc add_test_clk_delay {domain count} {
+  set mux [[ord::get_db_block] findInst u_clock_reset.u_${domain}_clock_mux.u_select]
+  set pin [sta::find_pin [$mux getName]/B1]
+  lassign [$mux getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set index [incr ::test_clk_delay_cells($domain)]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pin \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clkdelay_${domain}_$index \
+      -net_name clknet_delay_${domain}_$index
+  }
+}
+
+# the lines are matched at the fast corner, where hold is checked; a first stage gives the delay of
+# one, and two more rounds take up what the later stages add less
+set first [test_clk_means]
+report_test_clk_means $first "tree as built"
+set target [dict get $first core fast]
+set means $first
+foreach domain {vid mem sink} {
+  set ::test_clk_delay_cells($domain) 0
+}
+for {set round 0} {$round < 3} {incr round} {
+  set added 0
+  foreach domain {vid mem sink} {
+    set short [expr {$target - [dict get $means $domain fast]}]
+    set stages $::test_clk_delay_cells($domain)
+    set stage [expr {$stages ? ([dict get $means $domain fast] - [dict get $first $domain fast]) / $stages : 0}]
+    if {$stages == 0} {
+      set count [expr {$short > 10 ? 1 : 0}]
+    } else {
+      set count [expr {max(0, round($short / $stage))}]
+    }
+    if {$count} {
+      add_test_clk_delay $domain $count
+      incr added
+    }
+  }
+  if {!$added} break
+  estimate_parasitics -placement
+  set means [test_clk_means]
+}
+foreach domain {vid mem sink} {
+  utl::info FLW 772 "$domain: test_clk leg delayed by $::test_clk_delay_cells($domain) stages"
+}
+report_test_clk_means $means "delay lines added"
+
 # macro inputs are launched from RVT flops, whose slower clock to output covers most of the macros' hold time
 set swapped {}
 foreach inst [[ord::get_db_block] getInsts] {

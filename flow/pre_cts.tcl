@@ -39,3 +39,25 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
   }
 }
+
+# each clock gate is moved to the middle of its registers, so that the builder starts the gated subtree
+# from a compact group; placed by its enable logic, a decoder gate stood 37 um from its 104 registers
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {$count == 0} continue
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  incr moved
+}
+utl::info FLW 734 "$moved clock gates moved to the middle of their registers"
+detailed_placement

@@ -90,3 +90,8 @@ min = 1000
 [[goal]]
 figure = "bench_lost_pixels"
 max = 0
+
+# outline fixed at RTL freeze: 1.2:1 at 54% utilization, die 245.808 x 205.740 um
+[[goal]]
+figure = "die_area_um2"
+max = 50573
