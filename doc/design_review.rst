@@ -3,10 +3,12 @@ Urtica-VCAP design review
 =========================
 
 The plan was reviewed against the requirements alone and fixed before design work, and the
-changed reset and packet rules were reviewed again in the same way (R2-1 to R2-5). Every
-finding was shown with a failing case. The fix column gives the design as it now stands, and
-the last column names the testbench run (by its ``+test=`` name), script or run record that
-covers it. The clock-tree scripts have not yet been run on a built tree of the real design.
+changed reset and packet rules were reviewed again in the same way (R2-1 to R2-5). A third review
+read the requirements and the specification as built (R3-1 to R3-5), and the routed runs r13 and
+r15 were reviewed against sign-off (L-1 to L-11). Every finding was shown with a failing case.
+The fix column gives the design as it now stands, and the last column names the testbench run
+(by its ``+test=`` name), script or run record that covers it. The four reset runs and the drops
+and pool runs named in the older rows are now the merged runs test=resets and test=drops_pool.
 
 =====  ================================  ========  ==========================  =========================
 ID     Failing case                      Severity  Fix                         Covered by
@@ -78,17 +80,17 @@ DR-9   A last burst of 7 words reaches   medium    Write and read descriptor   b
        have no path into mem_clk.                  Gray-coded counts.
 DR-10  Early macro clock pins and        medium    Skew is measured over       scripts/clock_report.tcl
        leading clock gates spend 40 to             register and macro clock    and
-       70 ps of the 80 ps skew limit by            pins with gate offsets      scripts/hold_share.tcl at
-       design, leaving 10 to 40 ps for             reported beside it. Macros  each corner (planned)
-       the die.                                    are balanced with
+       70 ps of the 80 ps skew limit by            pins with gate offsets      scripts/hold_share.tcl,
+       design, leaving 10 to 40 ps for             reported beside it. Macros  routed (r15, r19; skew
+       the die.                                    are balanced with           open, signoff/pending)
                                                    registers, and their hold
                                                    is met by RVT launch flops
                                                    and one or two delay cells
                                                    per input.
 DR-11  A 195 um trunk costs about 100    medium    SLVT buffers on the trunk   scripts/clock_report.tcl
-       ps, and a six-level tree adds               and upper levels, clock     on the first clock tree
-       200 to 270 ps, so the 350 ps                gates at the leaf level,    (planned)
-       insertion limit is met only with            and the insertion delay
+       ps, and a six-level tree adds               and upper levels, clock     on the routed trees, r15
+       200 to 270 ps, so the 350 ps                gates at the leaf level,    and r19 (open,
+       insertion limit is met only with            and the insertion delay     signoff/pending)
        luck.                                       measured on the first tree
                                                    before the plan is relied
                                                    on.
@@ -128,4 +130,104 @@ R2-5   A core reset discards a pending   medium    The configuration front     b
        configuration read, and the host            end answers the read with
        waits for an answer that never              an error response.
        comes.
+R3-1   With four 16-beat write bursts    high      Eight write bursts          bench run test=drops_pool
+       outstanding and BVALID 150                  outstanding (the staging    (B responses 150 cycles
+       mem_clk cycles after WLAST, the             buffer's 128 words). The    after WLAST)
+       drain is 64 words per round trip            drain is the lesser of the
+       (0.376 words/ns), below the                 W share and 128 words per
+       0.613 words/ns of an escape-                round trip, and 200
+       coded 3840-pixel line, so a                 mem_clk cycles of B
+       frame within its budget is                  latency are tolerated.
+       dropped.
+R3-2   cfg_rx takes at most one word in  medium    cfg_rx is a plain valid     bench run test=config
+       three cycles and raises                     and ready port. Ready
+       cfg_rx_rdy only after valid, so             comes from a flop set
+       a sender that waits for ready               whenever the buffer has
+       deadlocks.                                  room, and a word moves in
+                                                   every cycle with both
+                                                   high.
+R3-3   A DisplayPort InfoFrame SDP has   medium    The interface requires the  bench run test=packets
+       HB0 = 0x00 and its type in HB1,             HDMI layout (type in HB0),
+       so the filter discards it                   which a DisplayPort link
+       uncounted.                                  layer maps from HB1. An
+                                                   unmapped packet is
+                                                   discarded.
+R3-4   An aborted frame never writes a   medium    The drain ends at the       bench run test=resets
+       last word, so a drain read                  frame's last word or at a
+       literally swallows the next                 FRAME_INFO word, which
+       frame too.                                  starts the next output
+                                                   frame. The reset table
+                                                   gives the next frame's
+                                                   outcome.
+R3-5   With the port block taken from    medium    The specification now       bench run test=resets
+       the reset request alone, a 5 ns             states the RTL's rule: the
+       mem_rst_n pulse with an AW                  port block is the request
+       pending reopens axi_awvalid                 or the closing flag.
+       before the master's reset ends.
+L-1    18,122 hold buffers (10.65% of    medium    Shift times every scan      scripts/hold_share.tcl on
+       the cell area, r15) sit mostly              flop's D pin on test_clk,   the final database, per
+       on short paths and on crossings             so the flow keeps these     domain
+       that test mode turns into                   paths. The test_clk legs
+       test_clk paths between trees of             of the vid, mem and sink
+       different delay.                            trees get delay lines that
+                                                   bring them within 8 ps of
+                                                   the core tree, and the
+                                                   hold margin is 12 ps, the
+                                                   measured 99th percentile
+                                                   of the estimate's error.
+L-2    The ECO of r13 left 2,802 nets    medium    A scripted ECO stage on     make signoff (the stage
+       open in detailed route.                     the routed database         runs before the final
+                                                   (flow/eco.tcl): its own     report)
+                                                   extraction, buffers in
+                                                   front of each listed hold
+                                                   endpoint, incremental
+                                                   global and detailed route
+                                                   of the touched nets only.
+                                                   On r15 it ended with 0
+                                                   DRC, 0 antenna violations
+                                                   and no open net, and sign-
+                                                   off slack passed.
+L-3    A leaf buffer behind a decoder    medium    Each clock gate is placed   scripts/clock_report.tcl
+       clock gate stood 28 um from its             at the middle of its        and sign-off clocks,
+       15 registers (189.6 ps of clock             registers before the tree.  routed
+       slew at TT, r15).                           This did not move the
+                                                   builder's displaced
+                                                   buffers inside the gated
+                                                   subtrees, and the slew
+                                                   stays open
+                                                   (signoff/pending).
+L-4    Synthesis widened small arrays    medium    No FSM recoding, and        sign-off rtl
+       and recoded state machines, so              arrays mapped to flops
+       3,109 registers could not be                word by word before
+       paired with the RTL.                        synthesis.
+L-5    +test=random +seed=30 expected    medium    The specification derives   bench runs test=random,
+       every frame captured at a W                 the W share below which a   seeds 1, 14, 24, 30, 113
+       share of 30%.                               worst-case frame must drop
+                                                   (0.572). The random test
+                                                   takes its expected
+                                                   captures and drops from
+                                                   the reference model.
+L-6    cfg_rx accepted a word only       medium    See R3-2.                   bench run test=config
+       after valid had been stable for
+       a cycle.
+L-7    The closing counts assume         medium    The integration notes list  bench run test=resets
+       running neighbour clocks, and a             the edges each neighbour
+       stopped clock hangs a reset.                must give during and after
+                                                   each reset.
+L-8    The surviving mutant of           low       A k-induction proof shows   make proof
+       vcap_sram_link (read_bank                   the read data equal in
+       enable) was judged equivalent by            every cycle in which the
+       reasoning only.                             allocator and reader
+                                                   sample it. That those are
+                                                   the only cycles rests on
+                                                   reading their RTL.
+L-9    CI took about 40 minutes against  low       make test runs the          CI time in the run
+       an aim of 20.                               function groups beside the  records
+                                                   flow.
+L-10   The README picture drew every     low       The picture shows macros    scripts/layout_picture.py
+       metal layer.                                by name, cells by unit and
+                                                   the clock trunk.
+L-11   This table still said that the    low       Updated with the rows from  this table
+       clock-tree scripts had not run              R3-1.
+       on a built tree.
 =====  ================================  ========  ==========================  =========================

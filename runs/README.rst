@@ -27,6 +27,10 @@ r13  r12 rebuilt, lockup latches moved         sign-off      -12.0     -21.2    
 r14  tree settings, stopped in detailed route  clock tree    n/a       n/a       n/a       n/a       n/a  core_clk mean 344.1 ps
 r15  r14 tree, margins, shift port bounds      sign-off      +3.8      0         -4.0      0         0    10.65% hold buffers
 r16  leaf buffers moved to their registers     clock tree    n/a       n/a       n/a       n/a       n/a  core_clk max 388.4 ps, dropped
+r17  no FSM recoding, no implicit memories     synthesis     n/a       n/a       n/a       n/a       n/a  73,122 cells, rtl not paired
+r18  test_clk delay lines, gates at registers  clock tree    n/a       n/a       n/a       n/a       n/a  13,800 hold buffers, stopped
+r19  arrays mapped first, hold margin 12 ps    sign-off      +10.0     0         +0.7      0         0    4.63% hold buffers
+r20  clock gate inputs moved up the tree       global route  n/a       n/a       n/a       0         n/a  core_clk max 442 ps, dropped
 ===  ========================================  ============  ========  ========  ========  ========  ===  ==========================
 
 r01: first synthesis
@@ -384,6 +388,114 @@ ready for 30% of the cycles, and the 4096 x 2 frame is dropped with ``DROP_STAGI
 the random test expects every frame captured. The failure is the same with the bench before the
 mutant work. Whether the test's expectation or the drop is wrong has not been settled, and the
 run is not in the bench's list.
+
+r17 to r19: registers named as in the RTL, quieter hold repair
+================================================================
+
+The RTL changed for two review findings before these runs: the AXI4 master keeps up to eight
+write bursts open, and ``cfg_rx`` is a plain valid and ready port (the bench runs that failed
+before the change are named in the design review). Everything was rebuilt from synthesis.
+
+r17 synthesized with ``-nofsm -nordff`` and ``--no-implicit-memories``. The rtl check, run on its
+synthesized database, still failed: slang packs each array into one vector, so the flops were
+named ``stage[4]`` to ``stage[11]`` where the check reads the RTL as ``stage[1][0]``::
+
+    note: 1164 registers of the RTL have no partner: u_write_descriptors.u_write_pointer_sync.stage[0][2], ...
+    note: 490 registers of the final netlist have no partner: u_allocator.u_completion_sync.stage[15], ...
+
+r19 keeps implicit memories and maps every array to flops word by word in a hook that runs
+before synthesis (``flow/synth_memories.tcl``), the way the check itself reads the RTL, so that
+the memory passes never widen a small array. The rtl check passed on r19's placed and final
+databases (15,471 of 15,473 registers proved; two bits of ``u_packer.header_width_q`` rest on
+20,000 random cycles, and 12 never-read bits of ``u_unpack.word`` and ``u_ingress_fifo.buffer``
+are removed by synthesis).
+
+r18 added delay lines on the ``test_clk`` legs of the vid, mem and sink trees. Sign-off's
+``shift`` times every scan flop's D pin on ``test_clk`` (the kit's SDFH has a D check that holds
+under case analysis; the r15 miss was such a pin), so the crossings between trees are real
+hold paths in test mode. With the lines, the mean ``test_clk`` arrival of the four trees lies
+within 8 ps at the fast corner::
+
+    [INFO FLW-0771] tree as built: test_clk mean arrival at sink registers slow 369.9 ps, fast 224.0 ps
+    [INFO FLW-0772] sink: test_clk leg delayed by 10 stages
+    [INFO FLW-0771] delay lines added: test_clk mean arrival at sink registers slow 580.3 ps, fast 359.6 ps
+
+That took the worst hold violation after the tree from -170.3 to -71.4 ps, but the 20 ps margin
+still asked for 13,800 buffers: most of them sit on short paths inside one tree. r18 also stalled
+for 25 minutes in ``post_cts.tcl``, because the constraints were read a second time, which gave
+every port a second set of delays with reference pins. They are now read once, after the lines.
+
+The hold margin was then set from the measured gap between the flow's estimate at global route
+and the extracted slack of the routed design, at the fast corner, over the endpoints within
+60 ps:
+
+====  =========  ======  =====  ======  =======
+Run   Endpoints  Median  99th   99.9th  Largest
+====  =========  ======  =====  ======  =======
+r13   29,421     1.1     12.5   21.6    27.5
+r15   29,679     1.3     12.0   18.8    32.6
+====  =========  ======  =====  ======  =======
+
+r19 uses 12 ps, the 99th percentile, and leaves the rest to the routed-database ECO. Hold
+violations after the tree fell to 3,920 endpoints, 6,454 buffers went in after the tree and 945
+at global route, and no hold check failed at sign-off.
+
+r19 also places each clock gate at the middle of its registers before the tree (a decoder gate
+stood 37 um from its 104 registers). Global route had no overflow, 15.0% of the resources in use
+and 654,203 um of wire (``r19_global_route.txt``). Detailed route ended with 0 violations and no
+antenna violation.
+
+The whole ``signoff run`` ended ``SIGNOFF FAIL`` with 25 checks passed (``r19_signoff.txt``),
+among them rtl for the first time. slack failed only because its pending row had nothing left
+to cover (setup +10.0 ps at SS in ``func``, hold +0.7 ps at FF in ``shift``,
+``r19_worst_paths.txt``). crossings failed on one name in ``signoff/vcap_crossings.toml`` that the
+new synthesis no longer has, and passed once the entry was corrected. record compared the
+figures with r15's. clocks stays open: 87 register clock pins behind decoder clock gates are over
+60 ps of slew at TT (172.7 ps). The builder gives each gated decoder subtree an H-tree whose
+third-level buffers drive 9 to 20 registers directly from branch points 27 to 40 um away, and
+placing the gate at its registers did not move them.
+
+The routed trees (``make measure``, ``r19_route_clock_*.csv``)::
+
+    corner clock      min    mean    max   skew   result
+    SS     core_clk  231.9  292.5  364.5  132.5   FAIL
+    SS     vid_clk   158.2  163.1  171.8   13.6   PASS
+    SS     mem_clk   175.8  183.1  198.8   23.0   PASS
+    SS     sink_clk  148.4  153.9  161.7   13.3   PASS
+    TT     core_clk  180.6  228.2  293.4  112.8   FAIL
+    FF     core_clk  152.6  193.2  255.7  103.1   FAIL
+
+The latest ``core_clk`` pins are decoder registers behind their gates, and the earliest is the
+clock pin of ``u_reconstruct.u_line_buffer.u_bank0``, whose leaf buffer was hung on a net that
+drives only clock gates, a subtree's delay ahead of the registers.
+
+===================  =========  =========  ==========================================
+Figure               r15        r19        Source
+===================  =========  =========  ==========================================
+Setup, worst (ps)    +3.8       +10.0      sign-off, ``func`` SS
+Hold, worst (ps)     -4.0       +0.7       sign-off, ``shift`` FF
+Clock slew at TT     189.6 ps   172.7 ps   sign-off clocks (87 pins over, 56 in r15)
+core_clk max, SS     369.3 ps   364.5 ps   ``scripts/clock_report.tcl``, routed
+core_clk skew, SS    106.1 ps   132.5 ps   ``scripts/clock_report.tcl``, routed
+Hold buffers         18,122     7,399      ``scripts/hold_share.tcl``
+Hold buffer share    10.65%     4.63%      ``scripts/hold_share.tcl``
+SLVT share           5.0%       6.2%       ``scripts/vt_share.tcl``
+Cells, final         90,977     80,562     ``scripts/cell_count.tcl``
+Utilization, final   55.3%      53.7%      ``scripts/cell_count.tcl``
+Power                140.2 mW   140.2 mW   sign-off power
+Static IR drop       0.77%      0.84%      sign-off ir
+===================  =========  =========  ==========================================
+
+Hold buffers by domain in r19: core_clk 3,977, vid_clk 1,315, mem_clk 1,659, sink_clk 448,
+test_clk 0. Cell counts: 73,410 after synthesis, 71,707 after placement, 80,562 final. Scan shift
+passes on all 32 chains of the stitched netlist.
+
+r20 tried to take the late gated registers back to the mean: after the tree, each clock gate
+whose registers arrived late took its clock from a net higher up the tree (4 gates moved). On
+the placement estimate the core skew fell from 103.3 to 63.2 ps, but the gates' new clock wires
+ran from the gate to a trunk-level buffer, and at global route the latest decoder register came
+to 442.1 ps against r19's 390.1 ps (SS, global-route parasitics), with 1,799 hold buffers added
+there against 945. The change was dropped.
 
 Own checks seen to fail
 =======================

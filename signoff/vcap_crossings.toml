@@ -59,7 +59,7 @@ reason = "Gray-coded FIFO pointer, one flop a bit that moves by one code per pus
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_write_descriptors.write_pointer[3]", "u_write_descriptors.read_pointer[3]", "u_read_descriptors.write_pointer[3]", "u_read_descriptors.read_pointer[3]", "u_config.u_config_response.write_pointer[2]", "u_config.u_config_response.read_pointer[2]"]
+from = ["u_write_descriptors.write_pointer[3]", "u_write_descriptors.read_pointer[3]", "u_read_descriptors.write_pointer[3]", "u_read_descriptors.read_pointer[3]"]
 reason = "top bit of a Gray pointer in a flop FIFO, which equals the top bit of the binary pointer and is loaded under the same condition, so synthesis kept one flop for both"
 
 # fifo words
