@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
   OUTLINE_TCL=$(abspath $(OUTLINE_TCL))
 STAGE = STAGE_SETTINGS="$(DONT_USE) $(VERILOG_FILES)" scripts/stage.sh
 
-.PHONY: all synth outline floorplan global_place place cts global_route route final early place_checks check_targets \
+.PHONY: all synth outline floorplan global_place place cts global_route route eco final early place_checks check_targets \
   test signoff measure scan_shift scan_shift_selftest handoff proof model xcheck clean
 
 all: final
@@ -67,10 +67,21 @@ route: global_route
 	  "$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
 	  $(STAMPS)/global_route flow/config.mk
 
-final: route
-	$(STAGE) $(STAMPS)/final $(RESULTS)/6_final.gds \
-	  "$(ORFS) do-finish do-gds" \
-	  $(STAMPS)/route flow/config.mk
+# the last timing misses are repaired on the routed database, with its own extraction, in a flow
+# variant of its own; the final report and the GDS are made from that variant
+ECO_RESULTS = $(BUILD)/results/asap7/vcap/eco
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(abspath $(RESULTS))
+eco: route
+	$(STAGE) $(STAMPS)/eco $(ECO_RESULTS)/5_route.odb \
+	  "mkdir -p $(ECO_RESULTS) && ln -sf $(abspath $(RESULTS))/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v && \
+	   $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_4_eco_parasitics && \
+	   $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco" \
+	  $(STAMPS)/route flow/config.mk flow/eco.tcl scripts/eco_parasitics.tcl constraints/vcap_flow.sdc
+
+final: eco
+	$(STAGE) $(STAMPS)/final $(ECO_RESULTS)/6_final.gds \
+	  "$(ECO_ORFS) do-finish do-gds" \
+	  $(STAMPS)/eco flow/config.mk
 
 # checks on the placed design
 place_checks: global_place
@@ -110,8 +121,8 @@ test:
 
 # the targets that sign-off does not measure, on the final database with its extracted parasitics
 MEASURE = $(BUILD)/measure
-FINAL_ODB = $(RESULTS)/6_final.odb
-FINAL_SPEF = $(RESULTS)/6_final.spef
+FINAL_ODB = $(ECO_RESULTS)/6_final.odb
+FINAL_SPEF = $(ECO_RESULTS)/6_final.spef
 measure:
 	mkdir -p $(MEASURE)
 	@failed=0; \
@@ -151,7 +162,7 @@ signoff: final
 # views for chip integration from the final database, each read back by the tool that takes it
 HANDOFF = $(BUILD)/handoff
 handoff:
-	HANDOFF_RESULTS=$(RESULTS) HANDOFF_OUT=$(HANDOFF) FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) HANDOFF_JOBS=2 \
+	HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_OUT=$(HANDOFF) FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) HANDOFF_JOBS=2 \
 	  scripts/handoff.sh
 
 # the one surviving mutant (vcap_sram_link, read_bank enable) against the unit as built, at the

@@ -290,7 +290,9 @@ horizontal straps on M6 (0.288 um wide at 5.4 um pitch). Over each SRAM, M5 stra
 pitch pick up the macro's M4 supply pins and join the M6 straps. The supply pins are the M6
 straps themselves, 37 of ``VDD`` and 38 of ``VSS``, across the core width from x = 2.7 to
 243.108 um. The abstract obstructs M1 to M7 over the whole block, so the supply pins lie under
-the M7 obstruction and the chip routes over the block on M8 and M9 only.
+the M7 obstruction and the chip routes over the block on M8 and M9 only. A chip grid that drops
+vias onto the M6 straps needs an abstract with M7 open above them, which ``make handoff`` does
+not yet write.
 
 The static IR drop on run r15 is 0.77% (5.4 mV on ``VDD``), with ideal supplies at the M6 pins,
 against the block's limit of 3%. The drop of the chip grid up to the pins adds to it. The power

@@ -42,6 +42,19 @@ proc drives_register {net} {
   return 0
 }
 
+# a register or a macro behind the net, not only clock gates
+proc drives_flop {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match ICG* [$master getName]]} continue
+    if {[$master isSequential] || [$master isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc clock_leaf_nets {root} {
   set leaves {}
   foreach net [clock_tree_nets $root] {

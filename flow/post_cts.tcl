@@ -18,8 +18,52 @@ foreach inst [$block getInsts] {
   utl::info FLW 766 "register tree root $name bypassed"
 }
 
+# a net of a gated subtree can start at a branch point of the builder's tree, up to 40 um from the
+# registers that it drives (172.7 ps of clock slew at TT in r19); where those registers form one
+# group, the driving buffer and the builder's dummy loads beside it move to the group's middle
+set moved_drivers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} continue
+  set xs {}
+  set ys {}
+  set dummies {}
+  set registers_only 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]]} {
+      lappend dummies $inst
+      continue
+    }
+    if {![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} {
+      set registers_only 0
+      break
+    }
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {!$registers_only || [llength $xs] < 5} continue
+  set center_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set center_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set distance [expr {abs($driver_x - $center_x) + abs($driver_y - $center_y)}]
+  if {$distance < 20000 || $spread > 40000} continue
+  foreach inst [concat [list [$driver getInst]] $dummies] {
+    $inst setLocation $center_x $center_y
+  }
+  incr moved_drivers
+  utl::info FLW 767 [format "%s: driver moved %.1f um to the middle of its %d registers" [$net getName] \
+    [expr {$distance / 1000.0}] [llength $xs]]
+}
+utl::info FLW 768 "$moved_drivers clock drivers moved to their registers"
+
 # each macro clock pin (25 fF, as much as 40 register clock pins) gets a leaf buffer of its own
-# beside it, fed from the input of the nearest register leaf buffer of its tree
+# beside it, fed from the input of the nearest register leaf buffer of its tree; a leaf that drives
+# only clock gates is left out, since its input is a subtree's delay ahead of the registers
 set macro_buffers 0
 foreach entry $::macro_clock_pins {
   lassign $entry iterm root
@@ -27,6 +71,7 @@ foreach entry $::macro_clock_pins {
   set best_distance 1e18
   lassign [pin_center $iterm] x y
   foreach net [clock_leaf_nets $root] {
+    if {![drives_flop $net]} continue
     lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     if {$distance < $best_distance} {

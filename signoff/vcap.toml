@@ -4,12 +4,13 @@ patience = 4
 
 [vars]
 results = "build/flow/results/asap7/vcap/base"
-database = "build/flow/results/asap7/vcap/base/6_final.odb"
+final = "build/flow/results/asap7/vcap/eco"
+database = "build/flow/results/asap7/vcap/eco/6_final.odb"
 
 [files]
 synth = "$results/1_2_yosys.v"
 odb = "$database"
-gds = "$results/6_final.gds"
+gds = "$final/6_final.gds"
 
 [[mode]]
 name = "func"
