@@ -175,27 +175,30 @@ L-1    18,122 hold buffers (10.65% of    medium    Shift times every scan      s
                                                    hold margin is 12 ps, the
                                                    measured 99th percentile
                                                    of the estimate's error.
-L-2    The ECO of r13 left 2,802 nets    medium    A scripted ECO stage on     make signoff (the stage
-       open in detailed route.                     the routed database         runs before the final
-                                                   (flow/eco.tcl): its own     report)
-                                                   extraction, buffers in
-                                                   front of each listed hold
-                                                   endpoint, incremental
-                                                   global and detailed route
-                                                   of the touched nets only.
-                                                   On r15 it ended with 0
-                                                   DRC, 0 antenna violations
-                                                   and no open net, and sign-
-                                                   off slack passed.
+L-2    The ECO of r13 left 2,802 nets    medium    A scripted ECO stage on     make signoff; r15 and r21
+       open: it extracted parasitics in            the routed database         ECO records
+       the editing session, which                  (flow/eco.tcl, make eco):
+       rewrites every stored wire, and             extraction in a session of
+       the router then read the whole              its own, buffers in front
+       design as broken.                           of each hold endpoint
+                                                   under 2 ps, repair_design
+                                                   at 3%, the largest buffer
+                                                   on a clock net at 60 ps of
+                                                   slew, and reroute of the
+                                                   touched nets only. It
+                                                   fails unless DRC,
+                                                   antennas, open nets and
+                                                   slack are clean.
 L-3    A leaf buffer behind a decoder    medium    Each clock gate is placed   scripts/clock_report.tcl
        clock gate stood 28 um from its             at the middle of its        and sign-off clocks,
-       15 registers (189.6 ps of clock             registers before the tree.  routed
-       slew at TT, r15).                           This did not move the
-                                                   builder's displaced
-                                                   buffers inside the gated
-                                                   subtrees, and the slew
-                                                   stays open
-                                                   (signoff/pending).
+       15 registers (189.6 ps of clock             registers, and after the    routed
+       slew at TT, r15).                           tree a clock buffer that
+                                                   drives one group of
+                                                   registers from more than
+                                                   20 um away moves to the
+                                                   group. The ECO gives the
+                                                   one remaining slow net the
+                                                   largest buffer.
 L-4    Synthesis widened small arrays    medium    No FSM recoding, and        sign-off rtl
        and recoded state machines, so              arrays mapped to flops
        3,109 registers could not be                word by word before
@@ -230,4 +233,4 @@ L-10   The README picture drew every     low       The picture shows macros    s
 L-11   This table still said that the    low       Updated with the rows from  this table
        clock-tree scripts had not run              R3-1.
        on a built tree.
-=====  ================================  ========  ==========================  =========================
+=====  =========================

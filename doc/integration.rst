@@ -33,15 +33,15 @@ Insertion delay
 The other channel of the bridge is the same layout with the same trees, so the chip keeps the
 two channels matched by delivering each clock to both instances with the same delay. The table
 gives the mean and the latest arrival from the clock pin at the register and macro clock pins,
-on the routed layout of run r15 with its extracted parasitics and without derates.
+on the routed layout of run r21 (after its ECO) with its extracted parasitics and without derates.
 
 ========  ===============  ===============  ===============
 Clock     SS (ps)          TT (ps)          FF (ps)
 ========  ===============  ===============  ===============
-core_clk  291.6 / 369.3    227.7 / 298.8    193.0 / 261.9
-vid_clk   163.2 / 170.4    123.6 / 129.8    101.5 / 107.3
-mem_clk   209.0 / 222.2    159.6 / 172.0    132.6 / 146.5
-sink_clk  151.0 / 157.6    114.4 / 120.1    94.3 / 99.6
+core_clk  293.9 / 363.6    229.2 / 285.9    194.1 / 244.5
+vid_clk   162.9 / 170.9    123.3 / 130.0    101.2 / 107.2
+mem_clk   183.8 / 199.1    140.5 / 154.6    116.9 / 130.6
+sink_clk  153.8 / 161.7    116.6 / 123.3    96.2 / 102.5
 ========  ===============  ===============  ===============
 
 Pin map
@@ -248,7 +248,7 @@ scan_out[31:0]  Outputs of the 32 chains, gated by scan_en, so they are 0 in fun
 test_clk        Shift and capture clock, 100 MHz
 ==============  ===============================================================================
 
-All flops except the reset synchronizers are scan flops, 15,363 on run r15. The
+All flops except the reset synchronizers are scan flops, 15,363 on run r15 and 15,364 on r21. The
 chains follow placement, so their contents can change from one run to the next and the patterns
 are generated from the release netlist. The lengths on r15, traced from each ``scan_out``:
 
@@ -294,17 +294,17 @@ the M7 obstruction and the chip routes over the block on M8 and M9 only. A chip 
 vias onto the M6 straps needs an abstract with M7 open above them, which ``make handoff`` does
 not yet write.
 
-The static IR drop on run r15 is 0.77% (5.4 mV on ``VDD``), with ideal supplies at the M6 pins,
+The static IR drop on run r21 is 0.84% (5.9 mV on ``VDD``), with ideal supplies at the M6 pins,
 against the block's limit of 3%. The drop of the chip grid up to the pins adds to it. The power
-behind it is that of the testbench's workload run in ``func`` at TT, 140.2 mW on r15.
+behind it is that of the testbench's workload run in ``func`` at TT, 140.3 mW on r21.
 
 =========================================  ==========
 Part                                       Power (mW)
 =========================================  ==========
-Standard cells                             29.4
+Standard cells                             29.5
 SRAM macros, from the kit's Liberty views  72.8
 SRAM macros, added estimates               38.0
-Total                                      140.2
+Total                                      140.3
 =========================================  ==========
 
 The added estimates are 3 mW per fakeram_256x128, 1.5 mW per register file and 1 mW per

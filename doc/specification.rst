@@ -928,7 +928,19 @@ A macro clock pin loads its net with 25 fF, as much as about 40 register clock p
 clock pins are therefore taken off the tree while it is built, and each then gets a BUFx12 leaf
 buffer of its own beside it, fed from the input of the nearest register leaf buffer of the same
 tree, so that the macros are clocked with their registers. The flops that launch macro inputs
-are RVT.
+are RVT. A leaf net that drives only clock gates feeds no macro buffer, because its input is a
+subtree's delay ahead of the registers.
+
+Each clock gate is placed at the middle of its registers before the tree is built. Inside a gated
+subtree the builder can leave a buffer at a branch point of its own tree, up to 40 um from the
+registers that it drives, so after the tree every clock buffer that drives one group of registers
+from more than 20 um away moves to the middle of that group. The routed-database ECO gives a
+register clock net whose slowest pin still reaches 60 ps at the slow corner the largest buffer.
+
+In test mode ``test_clk`` reaches the four trees through their multiplexers, and the shift mode
+times every scan flop's D pin on it, crossings between trees included. The ``test_clk`` legs of
+the vid, mem and sink multiplexers therefore carry delay lines of BUFx4 cells (8, 8 and 10 in
+r21), which bring their mean ``test_clk`` arrival within 8 ps of the core tree at the fast corner.
 
 The non-leaf clock nets are routed on M6 and M7 at three times the minimum width and twice the
 minimum spacing. Double width is not used, because the kit forbids widths that are even

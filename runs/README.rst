@@ -31,6 +31,7 @@ r17  no FSM recoding, no implicit memories     synthesis     n/a       n/a      
 r18  test_clk delay lines, gates at registers  clock tree    n/a       n/a       n/a       n/a       n/a  13,800 hold buffers, stopped
 r19  arrays mapped first, hold margin 12 ps    sign-off      +10.0     0         +0.7      0         0    4.63% hold buffers
 r20  clock gate inputs moved up the tree       global route  n/a       n/a       n/a       0         n/a  core_clk max 442 ps, dropped
+r21  gated drivers moved, routed-DB ECO        sign-off      +18.5     0         +3.3      0         0    4.89% hold buffers
 ===  ========================================  ============  ========  ========  ========  ========  ===  ==========================
 
 r01: first synthesis
@@ -497,6 +498,84 @@ ran from the gate to a trunk-level buffer, and at global route the latest decode
 to 442.1 ps against r19's 390.1 ps (SS, global-route parasitics), with 1,799 hold buffers added
 there against 945. The change was dropped.
 
+r21: gated clock drivers at their registers, and the routed-database ECO
+=========================================================================
+
+r21 starts from r19's placement. After the tree, ``flow/post_cts.tcl`` moves each clock buffer
+that drives one group of registers from more than 20 um away to the group's middle, with the
+builder's dummy loads beside it. That moved the third-level buffers of 15 decoder gated
+subtrees by 27 to 40 um::
+
+    [INFO FLW-0767] clknet_3_5_0_u_decode.g_component\[1\].g_word\[1\].u_gate.gated_clk: driver moved 40.4 um to the middle of its 13 registers
+    [INFO FLW-0768] 15 clock drivers moved to their registers
+
+Macro clock buffers now hang on register leaves only. In r19 the buffer of
+``u_reconstruct.u_line_buffer.u_bank0`` was fed from a net that drives only clock gates, a
+subtree's delay ahead of the registers, and that pin set the minimum of ``core_clk``. Unlike r16,
+the move is limited to nets that drive one compact group, so no leaf is pulled between two groups.
+
+The routed design then had 6 register clock pins over 60 ps of slew at TT (61.8 ps, all on
+``clknet_3_1_0_u_decode.g_component[2].g_word[0].u_gate.gated_clk``, whose registers form two
+groups), one hold miss of 0.58 ps in ``shift`` at FF, and 6 pins of one 102-load net at 321.3 ps
+against the 320 ps limit at FF (sign-off on r21 before the ECO, stopped once those were known).
+
+The ECO stage (``flow/eco.tcl``, ``make eco``) ran on r21's routed database for the first time
+inside the flow. The earlier attempt on r13 had extracted parasitics in the editing session,
+which rewrites every stored wire, and the router then saw the whole design as broken (954,760
+violations in its first pass, 2,802 nets failing its connectivity check). The stage extracts in
+a session of its own. On r21 it put one buffer in front of each of three hold endpoints under
+2 ps, buffered the slow 102-load net (``repair_design`` at 3%) and gave the slow clock net a
+BUFx24 driver, then rerouted 10 nets::
+
+    drc markers 0, antenna violations 0, nets without wires 0
+    after  slow setup worst    18.53 ps, 0 endpoints below 0
+    after  fast hold  worst     3.23 ps, 0 endpoints below 0
+    run time 26.6 min, peak memory 18.0 GB
+
+The routed trees after the ECO (``r21_route_clock_*.csv``)::
+
+    corner clock      min    mean    max   skew   result
+    SS     core_clk  274.2  293.9  363.6   89.4   FAIL
+    SS     vid_clk   158.4  162.9  170.9   12.5   PASS
+    SS     mem_clk   176.7  183.8  199.1   22.4   PASS
+    SS     sink_clk  148.8  153.8  161.7   12.9   PASS
+    TT     core_clk  213.4  229.2  285.9   72.6   PASS
+    FF     core_clk  181.1  194.1  244.5   63.4   PASS
+
+The ``core_clk`` skew now passes at TT and FF, and misses at SS by 9.4 ps. The latest pins are
+still decoder registers behind their gates (363.6 ps at SS): the builder balances each gate's
+input with the registers, so the gate and its subtree come on top.
+
+The whole ``signoff run`` on the database after the ECO ended ``SIGNOFF PASS`` with 28 checks
+passed (``r21_signoff.txt``, recorded in ``runs/signoff.csv``): setup +18.5 ps at SS in ``func``,
+hold +3.3 ps at FF, clock slew 47.1 ps at TT, IR drop 0.84%, DRC 0 (``r21_worst_paths.txt``). An
+earlier whole run on the same database failed only in clocks, on the two slew rows that
+``signoff/pending`` still held, and those rows were removed. ``make handoff`` built and read back
+all 13 views (``r21_handoff.txt``), and the scan shift simulation passed on all 32 chains. The
+project's own ``scripts/clock_report.tcl`` still fails at SS, so the block is not signed off.
+
+===================  =========  =========  ==========================================
+Figure               r19        r21        Source
+===================  =========  =========  ==========================================
+Setup, worst (ps)    +10.0      +18.5      sign-off, ``func`` SS
+Hold, worst (ps)     +0.7       +3.3       sign-off, ``func`` and ``shift`` FF
+Clock slew at TT     172.7 ps   47.1 ps    sign-off clocks
+core_clk max, SS     364.5 ps   363.6 ps   ``scripts/clock_report.tcl``, routed
+core_clk skew, SS    132.5 ps   89.4 ps    ``scripts/clock_report.tcl``, routed
+core_clk skew, TT    112.8 ps   72.6 ps    ``scripts/clock_report.tcl``, routed
+Hold buffers         7,399      7,841      ``scripts/hold_share.tcl``
+Hold buffer share    4.63%      4.89%      ``scripts/hold_share.tcl``
+SLVT share           6.2%       6.3%       ``scripts/vt_share.tcl``
+Cells, final         80,562     81,071     ``scripts/cell_count.tcl``
+Utilization, final   53.7%      53.8%      ``scripts/cell_count.tcl``
+Power                140.2 mW   140.3 mW   sign-off power
+Static IR drop       0.84%      0.84%      sign-off ir
+===================  =========  =========  ==========================================
+
+Hold buffers by domain in r21: core_clk 4,418, vid_clk 1,315, mem_clk 1,660, sink_clk 448,
+test_clk 0. r21 was run with the flow's own commands from a copy of r19's placement, since every
+stage before the tree is the same; a clean ``make signoff`` rebuilds it from synthesis.
+
 Own checks seen to fail
 =======================
 
@@ -519,4 +598,9 @@ Check                            Bad input                                      
                                  swapped, one scan enable tied low, and a lockup latch of    passes; the wrong-phase latch is caught by
                                  the wrong phase (``scripts/scan_shift/selftest.sh``)        the trace, ``FAIL``, exit 1
 ``scripts/worst_paths.py``       a sign-off folder with no timing reports                    ``worst_paths: ... not found``, exit 1
+``scripts/handoff.sh``           a truncated LEF, a LEF cut at a pin, a truncated GDS        ODB-0292; 373 of 737 pins and no path
+                                                                                             through the block; ``FAIL (1 views)``, exit 1
+``scripts/layout_picture.py``    a missing ODB, a GDS given as ODB, a truncated ODB          a message and exit 1 for each
+``make proof``                   the assertion moved to the cycle after an enabled read      ``Assert failed in miter``, ``DONE (FAIL)``
+``flow/eco.tcl``                 a copy with one wire removed and one DRC marker added       ``the ECO result is not clean``
 ===============================  ==========================================================  ===========================================
