@@ -233,4 +233,4 @@ L-10   The README picture drew every     low       The picture shows macros    s
 L-11   This table still said that the    low       Updated with the rows from  this table
        clock-tree scripts had not run              R3-1.
        on a built tree.
-=====  =========================
+=====  ================================  ========  ==========================  =========================
