@@ -553,6 +553,9 @@ earlier whole run on the same database failed only in clocks, on the two slew ro
 ``signoff/pending`` still held, and those rows were removed. ``make handoff`` built and read back
 all 13 views (``r21_handoff.txt``), and the scan shift simulation passed on all 32 chains. The
 project's own ``scripts/clock_report.tcl`` still fails at SS, so the block is not signed off.
+``signoff run signoff/vcap.toml --release`` on the same database also gave ``SIGNOFF PASS``
+(29 checks, record included). CI (``.ci/run``) took 15 min 5 s on a clean clone of commit 282ff80, and 16 min 39 s on
+6346394.
 
 ===================  =========  =========  ==========================================
 Figure               r19        r21        Source

@@ -41,7 +41,7 @@ All figures are from run r21 after its ECO, built from commit ff3daa8.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its README, `runs/` and `signoff/pending` come from run r21 after its ECO, built with the flow of commit ff3daa8 from r19's placement (the stages before the clock tree are the same in both), and from the whole sign-off run on it, which gave `SIGNOFF PASS`. `make handoff` built and read back every view from that database (`runs/r21_handoff.txt`). The block is not signed off: the core_clk insertion delay and skew targets stay open, as stated above. `signoff run signoff/vcap.toml --release` was not run on it in this session. A clean `make signoff` from this commit rebuilds r21 from synthesis; that rebuild has not been run end to end, since r21 took its placement from r19.
+Release 1.0 is the commit tagged `v1.0`. Its README, `runs/` and `signoff/pending` come from run r21 after its ECO, built with the flow of commit ff3daa8 from r19's placement (the stages before the clock tree are the same in both), and from the whole sign-off run on it, which gave `SIGNOFF PASS`. `make handoff` built and read back every view from that database (`runs/r21_handoff.txt`). The block is not signed off: the core_clk insertion delay and skew targets stay open, as stated above. `signoff run signoff/vcap.toml --release` on the same database gave `SIGNOFF PASS` with 29 checks passed, record included. A clean `make signoff` from this commit rebuilds r21 from synthesis; that rebuild has not been run end to end, since r21 took its placement from r19.
 
 ## Building and testing
 
@@ -49,7 +49,7 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs `signoff run signoff/vcap.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement with its own placed checks, `signoff run --early` on the placed database, `scripts/check_targets.tcl` the scan shift simulation on the stitched netlist and `make proof`. CI took 998 s on a clean clone (run before the last landing's records). `make signoff` builds every stage to GDS and runs the whole sign-off and the project's own scripts (`make measure` for the trees, hold buffers, Vt share and cell counts, and `make scan_shift` on the final database); `make scan_shift_selftest` breaks chains in copies of the netlist and expects the simulation to fail; `make model` runs the reference model's self-test and `make xcheck` the four-state simulation. `make handoff` writes the views for chip integration from the final database and reads each one back (`doc/integration.rst`).
+It runs `signoff run signoff/vcap.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement with its own placed checks, `signoff run --early` on the placed database, `scripts/check_targets.tcl` the scan shift simulation on the stitched netlist and `make proof`. CI took 905 s on a clean clone of commit 282ff80. `make signoff` builds every stage to GDS and runs the whole sign-off and the project's own scripts (`make measure` for the trees, hold buffers, Vt share and cell counts, and `make scan_shift` on the final database); `make scan_shift_selftest` breaks chains in copies of the netlist and expects the simulation to fail; `make model` runs the reference model's self-test and `make xcheck` the four-state simulation. `make handoff` writes the views for chip integration from the final database and reads each one back (`doc/integration.rst`).
 
 Tools the project needs, all installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, SymbiYosys with Yices (for `make proof`), KLayout's Python module and Python 3. No package is installed by CI.
 
