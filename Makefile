@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 STAGE = STAGE_SETTINGS="$(DONT_USE) $(VERILOG_FILES)" scripts/stage.sh
 
 .PHONY: all synth outline floorplan global_place place cts global_route route eco final early place_checks check_targets \
-  test signoff measure scan_shift scan_shift_selftest handoff proof model xcheck clean
+  test signoff measure scan_shift scan_shift_selftest scan_enable_proof scan_enable_proof_selftest handoff proof model xcheck clean
 
 all: final
 
@@ -114,6 +114,7 @@ test:
 	$(MAKE) early EARLY_ODB=$(RESULTS)/3_3_place_gp.odb && \
 	$(MAKE) check_targets EARLY_ODB=$(RESULTS)/3_3_place_gp.odb && \
 	$(MAKE) scan_shift SCAN_SHIFT_ODB=$(RESULTS)/3_3_place_gp.odb && \
+	$(MAKE) scan_enable_proof SCAN_SHIFT_ODB=$(RESULTS)/3_3_place_gp.odb && \
 	$(MAKE) proof || failed=1; \
 	wait $$function_job || failed=1; \
 	cat $(BUILD)/signoff_test.log; \
@@ -148,6 +149,13 @@ SCAN_SHIFT_ODB ?= $(FINAL_ODB)
 scan_shift:
 	ODB=$(SCAN_SHIFT_ODB) BUILD=$(BUILD)/scan_shift FLOW_HOME=$(FLOW_HOME) SCAN_SHIFT_THREADS=4 scripts/scan_shift.sh
 
+# the hold false path to the scan data pins in func: every SE is 0 there, and SE at 0 ignores SI
+scan_enable_proof:
+	ODB=$(SCAN_SHIFT_ODB) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -exit scripts/scan_enable_proof.tcl
+
+scan_enable_proof_selftest:
+	ODB=$(SCAN_SHIFT_ODB) BUILD=$(BUILD)/scan_enable_proof_selftest FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) scripts/scan_enable_proof_selftest.sh
+
 scan_shift_selftest:
 	ODB=$(SCAN_SHIFT_ODB) BUILD=$(BUILD)/scan_shift_selftest FLOW_HOME=$(FLOW_HOME) SCAN_SHIFT_THREADS=4 \
 	  scripts/scan_shift/selftest.sh
@@ -157,6 +165,7 @@ signoff: final
 	$(MAKE) check_targets EARLY_ODB=$(RESULTS)/3_place.odb
 	$(MAKE) measure
 	$(MAKE) scan_shift
+	$(MAKE) scan_enable_proof
 	$(MAKE) xcheck
 
 # views for chip integration from the final database, each read back by the tool that takes it

@@ -85,8 +85,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks sink_clk]
 # with scan_en held at 0 no scan flop takes SI, so the chain hops carry nothing in this mode; a hop
 # between domains (through its lockup latch) is a crossing, so every path to SI keeps the crossings'
 # bound and has no hold check; shift times these paths on test_clk.
-# proof for the hold exception inside one clock: each SI pin drives only the scan multiplexer of its
-# own flop, which passes D while SE is 0, and every SE is scan_en, held at 0 by the case analysis above
+# the hold exception inside one clock rests on every SE being 0 under the case analysis above and on
+# each scan flop's next state ignoring SI while SE is 0; scripts/scan_enable_proof.tcl proves both on the
+# database (make scan_enable_proof)
 set scan_data_pins [get_pins -quiet -hierarchical */SI]
 if {[llength $scan_data_pins]} {
   set_max_delay 841.75 -ignore_clock_latency -to $scan_data_pins

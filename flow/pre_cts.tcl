@@ -40,6 +40,72 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# clock gates with more than 26 registers are split into copies of up to 26 by halving the register
+# set along its wider side. A decoder gate of 104 registers spread over 50 um got a two-level subtree
+# whose non-leaf nets routed 14 to 37 ps slower than the builder's estimate, and its registers came
+# 70 ps after the tree's mean at SS (r21); the encoder gates of 26 compact registers stayed within 12 ps.
+set group_limit 26
+
+proc split_registers {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_registers [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+            [split_registers [lrange $sorted $half end] $limit]]
+}
+
+set block [ord::get_db_block]
+set split_gates 0
+set added_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set registers {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $registers] <= $group_limit} continue
+
+  set groups [split_registers $registers $group_limit]
+  set part 0
+  foreach group [lrange $groups 1 end] {
+    incr part
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_part$part"]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+    set copy_net [odb::dbNet_create $block "[$gated_net getName]_part$part"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lassign [$inst getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr added_gates
+  }
+  utl::info FLW 735 "[$inst getName]: [llength $registers] registers split over [llength $groups] clock gates"
+  incr split_gates
+}
+global_connect
+utl::info FLW 736 "$split_gates clock gates split, $added_gates added"
+
 # each clock gate is moved to the middle of its registers, so that the builder starts the gated subtree
 # from a compact group; placed by its enable logic, a decoder gate stood 37 um from its 104 registers
 set moved 0
