@@ -5,7 +5,9 @@ Urtica-VCAP design review
 The plan was reviewed against the requirements alone and fixed before design work, and the
 changed reset and packet rules were reviewed again in the same way (R2-1 to R2-5). A third review
 read the requirements and the specification as built (R3-1 to R3-5), and the routed runs r13 and
-r15 were reviewed against sign-off (L-1 to L-11). Every finding was shown with a failing case.
+r15 were reviewed against sign-off (L-1 to L-11). Probes of the configuration path and sign-off's
+exceptions note gave P-1 to P-3. Every finding but P-3, a request for a proof, was shown with a
+failing case.
 The fix column gives the design as it now stands, and the last column names the testbench run
 (by its ``+test=`` name), script or run record that covers it. The four reset runs and the drops
 and pool runs named in the older rows are now the merged runs test=resets and test=drops_pool.
@@ -233,4 +235,27 @@ L-10   The README picture drew every     low       The picture shows macros    s
 L-11   This table still said that the    low       Updated with the rows from  this table
        clock-tree scripts had not run              R3-1.
        on a built tree.
+P-1    Core write words still in the     medium    None in this release. The   bench run test=resets,
+       cfg_rx receive buffer when                  interface specification     phase "core reset during
+       ``core_closing_in_sink`` rises              states which words are      a write"
+       are written after the core                  lost and which are kept,
+       reset. A CTRL[0] = 1 kept that              and the host writes CTRL
+       way enables capture, and the                again after a core reset.
+       pool writes that follow are
+       refused.
+P-2    During a core close the sink      low       None in this release. The   RTL probe only; no port
+       side of ``u_config_request`` is             replayed writes reach core  effect seen
+       reset while its core side stays             registers and tables that
+       open, so the core sees the                  the core reset clears or
+       write pointer fall to 0, with               that must be written again
+       several Gray bits changing at               after it. The other
+       once, and replays up to seven               crossings into the core
+       old requests before                         also reset their read side
+       ``core_rst``.                               on ``core_closing``.
+P-3    The hold false path to the scan   low       ``scripts/scan_enable_      make scan_enable_proof
+       data pins in ``func`` is an                 proof.tcl`` shows every SE  and its selftest
+       exception inside one clock                  at 0 under the case
+       without a proof.                            analysis and each scan
+                                                   flop's next state free of
+                                                   SI while SE is 0.
 =====  ================================  ========  ==========================  =========================

@@ -513,24 +513,41 @@ finish the bursts already issued while the core closes. The two configuration FI
 |                     |             |                             | frame.                      |
 +---------------------+-------------+-----------------------------+-----------------------------+
 | u_config_request    | sink to     | sink reset. Both sides are  | core reset. cfg_rx_rdy      |
-|                     | core        | emptied and the request in  | stays low, and accepted     |
-|                     |             | progress is lost.           | words not yet applied are   |
-|                     |             |                             | lost.                       |
+|                     | core        | emptied and the request in  | stays low. Core write words |
+|                     |             | progress is lost.           | already passed to the FIFO  |
+|                     |             |                             | are lost, and those still   |
+|                     |             |                             | in the receive buffer are   |
+|                     |             |                             | written after the reset     |
+|                     |             |                             | (section Configuration      |
+|                     |             |                             | during a core reset).       |
 +---------------------+-------------+-----------------------------+-----------------------------+
 | u_config_response   | core to     | core reset. Pending core    | sink reset. Both sides are  |
 |                     | sink        | reads are answered with an  | emptied and pending         |
 |                     |             | error response.             | responses are lost.         |
 +---------------------+-------------+-----------------------------+-----------------------------+
 
-Configuration read during a core reset
---------------------------------------
+Configuration during a core reset
+---------------------------------
+
+A core reset clears neither the receive buffer nor the request parser, and headers and sink
+register words still leave the buffer while the core closes. A data word of a core write that
+has left the buffer by the end of the first cycle in which ``core_closing_in_sink`` is high is
+lost with the reset, whether or not it was written before ``core_rst``. The core data words
+still in the buffer at that point wait there through the reset and are written after it, once
+the write side of ``u_config_request`` has opened again, and ahead of any later request. They
+always include the core data words taken in the last three cycles before
+``core_closing_in_sink`` rises. The rest of a write cut short by the closed port is taken after
+the reset and continues at the next address.
 
 A read whose addresses reach a core register and that is pending when ``core_closing_in_sink``
 rises is answered with an error response (op 0xE, with the read's count and address). If part
 of its read-data response has already been sent, that response ends early and the error header
 follows it. The words of the read still owed are dropped. A read of sink registers alone is
-answered normally. ``cfg_rx_rdy`` stays low while ``core_closing_in_sink`` is
-high and for one cycle after, and the first request after that is served normally.
+answered normally.
+
+``cfg_rx_rdy`` stays low while ``core_closing_in_sink`` is high and for one ``sink_clk`` cycle
+after it falls, because the ready flop takes the fallen flag at the next edge. The first request
+after that is served normally.
 
 Resets at the ports
 ===================
@@ -544,13 +561,14 @@ Reset       Ports during the reset                     After the reset
 vid_rst_n   vid_* inputs are ignored. The frame in     Capture resumes at the next rising edge
             capture is dropped and counted in          of vid_vs.
             DROP_MALFORMED.
-core_rst_n  cfg_rx_rdy is low for the whole internal   Every core register and counter is 0, so
-            reset, however short the pin pulse. No     capture is disabled and the pool and
-            new AXI4 address is sent, issued write     tables must be written again. A request
-            bursts finish and their responses are      in the first cycle of cfg_rx_rdy is
-            awaited, and the R beats of issued reads   served.
-            are accepted. vid_* inputs are ignored.
-            The raster sends black frames.
+core_rst_n  cfg_rx_rdy is low for the whole internal   Every core register and counter is 0,
+            reset, however short the pin pulse. No     except those written by the core write
+            new AXI4 address is sent, issued write     words that the receive buffer held
+            bursts finish and their responses are      through the reset (section Configuration
+            awaited, and the R beats of issued reads   during a core reset). The pool and
+            are accepted. vid_* inputs are ignored.    tables must be written again. A request
+            The raster sends black frames.             in the first cycle of cfg_rx_rdy is
+                                                       served.
 mem_rst_n   axi_awvalid, axi_wvalid, axi_arvalid,      No response from before the reset is
             axi_bready and axi_rready are 0 from the   expected. Writes resume with the next
             cycle in which the pin falls. Frames not   frame taken and reads at the next output

@@ -297,8 +297,10 @@ Port gating
 | axi_arvalid, axi_bready, axi_rready |                                                      |
 +-------------------------------------+------------------------------------------------------+
 | cfg_rx_rdy                          | ``sink_port_block`` and ``core_closing_in_sink``,    |
-|                                     | and low until both have been inactive for one        |
-|                                     | sink_clk cycle                                       |
+|                                     | then the ready flop, which rises three sink_clk      |
+|                                     | cycles after ``sink_port_block`` falls because the   |
+|                                     | front end sees the block through a two-stage         |
+|                                     | synchronizer                                         |
 +-------------------------------------+------------------------------------------------------+
 | cfg_tx_vld                          | ``sink_port_block``                                  |
 +-------------------------------------+------------------------------------------------------+
@@ -791,6 +793,10 @@ of a core write keeps its entry for five cycles, so the four entries sustain 0.8
 for core writes, and the request FIFO keeps up with that rate. While the parser answers a read
 it takes no word, and ``cfg_rx_rdy`` falls once the buffer is full.
 
+Only the sink reset and the port block reset the front end. A core reset holds the sink side of
+``u_config_request`` instead, so data words for the core that are still in the buffer outlast
+it (interface specification, section Configuration during a core reset).
+
 Writes reach the raster registers in ``sink_clk`` directly, and reach the core registers,
 tables and page lists through ``u_config/u_config_request``, a two-clock flop FIFO of four
 entries of {write, address, data}. Read data returns through ``u_config/u_config_response``,
@@ -1129,6 +1135,16 @@ The following weaknesses are known and are not fixed in this version of the desi
 - An output frame start within about five core cycles after the end of a sink reset is
   forgotten, and that output frame is black. After a sink reset the raster stays stopped until
   RASTER_CTRL[0] is written, which normally takes longer than that.
+- Core write words that the receive buffer holds through a core reset are written after it
+  (interface specification, section Configuration during a core reset). A CTRL[0] = 1 written
+  that way enables capture after the reset, and the pool and table writes that follow are then
+  refused. A host that may have written the core just before a core reset writes CTRL again
+  after it.
+- During a core close the sink side of ``u_config_request`` is reset while its core side is
+  still open, so the core sees the write pointer return to 0 and replays up to seven old
+  requests before ``core_rst``. The core reset then clears the registers so written, and the
+  tables must be written again after it, so no effect reaches the ports. The other crossings into
+  the core reset their read side on ``core_closing`` as well.
 - Frames that await their write responses when a mem reset arrives are dropped without being
   counted.
 - ``vid_hs`` is registered and not used. Lines are framed by ``vid_de`` alone.

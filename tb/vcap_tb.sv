@@ -60,6 +60,11 @@ module vcap_tb;
     localparam int MEM_ACK_EDGES = 7;
     localparam int CORE_ACK_EDGES = 6;
 
+    // core_closing_in_sink follows core_closing on the fourth sink_clk edge (two synchronizer stages,
+    // two re-timing flops), and cfg_rx_rdy rises on the sink_clk edge after it falls
+    localparam int SINK_CLOSING_EDGES = 4;
+    localparam int SINK_READY_EDGES = 1;
+
     localparam int SENT_PENDING = 0;
     localparam int SENT_COMPLETE = 1;
     localparam int SENT_DROPPED = 2;
@@ -1713,6 +1718,73 @@ module vcap_tb;
             expect_output_after(long_next - 100.0, -1, "a long core reset");
         endtask
 
+        // A back-to-back write of FRAME_BUDGET and the three FREE_* registers, with core_rst_n falling
+        // just after the sink_clk edge that takes FREE_HEAD. core_closing_in_sink then rises on the
+        // fourth sink_clk edge after that one, and only FREE_COUNT, taken on the second, is still in
+        // the receive buffer at the end of the first closing cycle. It must be written after the
+        // reset, and the three words before it must be cleared with the reset.
+        static task automatic test_reset_core_write();
+            logic [31:0] stream[$];
+            bit          sops[$];
+            logic [31:0] words[$];
+            logic [31:0] values[$];
+            logic [31:0] kept[$];
+            realtime     taken[$];
+            realtime     pin_fall;
+            bit lost;
+            int first;
+            int edges;
+            words = '{32'h0001_0F00, 32'h0000_0011, 32'h0000_0022, 32'h0000_0033};
+            stream.push_back({4'h1, 12'd4, FRAME_BUDGET});
+            sops.push_back(1'b1);
+            foreach (words[i]) begin
+                stream.push_back(words[i]);
+                sops.push_back(1'b0);
+            end
+            expect_register(FRAME_BUDGET, 32'd0, "FRAME_BUDGET");
+
+            // the pin falls 0.5 ns after the edge that takes FREE_HEAD
+            first = u_config.accept_times.size();
+            core_reset_active = 1;
+            fork
+                u_config.send_stream(stream, sops, lost);
+                begin
+                    wait (u_config.accept_times.size() == first + 3);
+                    #0.5;
+                    pin_fall = $realtime;
+                    core_rst_n = 1'b0;
+                end
+            join
+            for (int i = 0; i < stream.size(); i++) taken.push_back(u_config.accept_times[first + i]);
+            if (taken[3] - taken[2] > 1.5 * sink_period || taken[4] - taken[2] > 2.5 * sink_period)
+                fail($sformatf("FREE_TAIL and FREE_COUNT were taken %0.1f and %0.1f ns after FREE_HEAD, expected one and two sink_clk periods",
+                               taken[3] - taken[2], taken[4] - taken[2]));
+
+            // cfg_rx_rdy after the end of the reset, seen just after each sink_clk edge
+            wait_ns(400.0);
+            release_core_reset_aligned();
+            repeat (8) @(posedge core_clk);
+            edges = 0;
+            while (!cfg_rx_rdy && edges < 20) begin
+                @(posedge sink_clk);
+                #0.05;
+                edges++;
+            end
+            if (edges != SINK_CLOSING_EDGES + SINK_READY_EDGES)
+                fail($sformatf("cfg_rx_rdy rose on sink_clk edge %0d after core_closing fell, expected edge %0d (%0d for core_closing_in_sink, %0d for the ready flop)",
+                               edges, SINK_CLOSING_EDGES + SINK_READY_EDGES, SINK_CLOSING_EDGES, SINK_READY_EDGES));
+            core_reset_active = 0;
+
+            // FRAME_BUDGET, FREE_HEAD and FREE_TAIL left the buffer in time to be cleared
+            kept = '{32'd0, 32'd0, 32'd0, words[3]};
+            read_words(FRAME_BUDGET, 4, values);
+            if (values[0] != kept[0] || values[1] != kept[1] || values[2] != kept[2] || values[3] != kept[3])
+                fail($sformatf("FRAME_BUDGET and FREE_* read %h %h %h %h after a core reset that closed cfg_rx behind their write, expected %h %h %h %h",
+                               values[0], values[1], values[2], values[3], kept[0], kept[1], kept[2], kept[3]));
+            expect_register(CTRL, 32'd0, "CTRL after a core reset during a write");
+            note($sformatf("core reset %0.1f ns after FREE_HEAD was taken: FREE_COUNT kept through it", pin_fall - taken[2]));
+        endtask
+
         // core_rst_n rises a quarter period after a rising core_clk edge, so that the eighth rising edge
         // after it is the first one that follows a sink_clk edge, by 50 ps to a period less 50 ps. A
         // synchronizer stage that took the falling edge would gain a period at this phase.
@@ -2608,6 +2680,9 @@ module vcap_tb;
             "resets": begin
                 host::phase("stopped clocks", 50000.0);
                 host::test_stopped_clocks();
+                host::phase("core reset during a write", 20000.0);
+                host::restart();
+                host::test_reset_core_write();
                 host::phase("core reset", 250000.0);
                 host::restart();
                 host::test_reset_core();
