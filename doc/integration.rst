@@ -289,10 +289,26 @@ grid has followpin rails on M1 and M2, vertical straps on M5 (0.12 um wide at 5.
 horizontal straps on M6 (0.288 um wide at 5.4 um pitch). Over each SRAM, M5 straps at 2.7 um
 pitch pick up the macro's M4 supply pins and join the M6 straps. The supply pins are the M6
 straps themselves, 37 of ``VDD`` and 38 of ``VSS``, across the core width from x = 2.7 to
-243.108 um. The abstract obstructs M1 to M7 over the whole block, so the supply pins lie under
-the M7 obstruction and the chip routes over the block on M8 and M9 only. A chip grid that drops
-vias onto the M6 straps needs an abstract with M7 open above them, which ``make handoff`` does
-not yet write.
+243.108 um. The abstract obstructs M1 to M6 over the whole block, and M7 only around the block's
+own M7 wires and via landings, each grown by 0.072 um. This margin is the kit's M7 spacing next
+to a wire wider than 0.032 um (the clock trunk wires are 0.096 um on M7), and it keeps a chip V6
+cut further from the block's cuts than the V6 cut spacing of 0.034 um. A chip grid can therefore
+drop V6 vias onto the straps wherever M7 is open, and route over the block on M7 outside the
+obstruction as well as on M8 and M9.
+
+On run r21 (after its ECO) the M7 obstruction covers 2.3% of the block in 892 rectangles. The
+reachable pin area is given below, where a spot is a stretch of a strap on which a VIA67 fits
+with its M6 pad on the strap and its M7 pad outside the obstruction.
+
+======  ==================================  ==========  ======================
+Net     Pin area under open M7              Spots       Straps with a spot
+======  ==================================  ==========  ======================
+VDD     97.7%                               899         37 of 37
+VSS     97.7%                               902         38 of 38
+======  ==================================  ==========  ======================
+
+The figures count the area outside the obstruction itself. A router that also keeps its own
+spacing from an obstruction stays a further 0.072 um away from it.
 
 The static IR drop on run r21 is 0.84% (5.9 mV on ``VDD``), with ideal supplies at the M6 pins,
 against the block's limit of 3%. The drop of the chip grid up to the pins adds to it. The power
@@ -326,7 +342,10 @@ vcap.gds          Routed layout as the flow wrote it. The   KLayout: one top cel
                   SRAM layouts are the kit's empty stubs.   to the die, every placed master
                                                             present
 vcap.lef          Abstract with size, signal pins, supply   OpenROAD read_lef: size, every signal
-                  pins and obstructions on M1 to M7         pin on an edge, M1 to M7 obstructed
+                  pins, obstructions over the block on M1   pin on an edge, M1 to M6 obstructed,
+                  to M6 and around the block's M7 shapes    every M7 wire and via landing of the
+                  on M7                                     database inside the M7 obstruction,
+                                                            and a VIA67 fits on VDD and on VSS
 vcap_CORNER.lib   Timing model in ``func``, one corner per  OpenSTA read_liberty: a test top made
                   session, written from the functional      from the abstract's pins links, and a
                   constraints without set_driving_cell      path into and one out of the block

@@ -32,6 +32,7 @@ r18  test_clk delay lines, gates at registers  clock tree    n/a       n/a      
 r19  arrays mapped first, hold margin 12 ps    sign-off      +10.0     0         +0.7      0         0    4.63% hold buffers
 r20  clock gate inputs moved up the tree       global route  n/a       n/a       n/a       0         n/a  core_clk max 442 ps, dropped
 r21  gated drivers moved, routed-DB ECO        sign-off      +18.5     0         +3.3      0         0    4.89% hold buffers
+r22  clock gates split to 26 registers        clock tree    n/a       n/a       n/a       n/a       n/a  core_clk skew 44.6 ps, est.
 ===  ========================================  ============  ========  ========  ========  ========  ===  ==========================
 
 r01: first synthesis
@@ -579,6 +580,43 @@ Hold buffers by domain in r21: core_clk 4,418, vid_clk 1,315, mem_clk 1,660, sin
 test_clk 0. r21 was run with the flow's own commands from a copy of r19's placement, since every
 stage before the tree is the same; a clean ``make signoff`` rebuilds it from synthesis.
 
+r22: decoder clock gates split before the tree
+==============================================
+
+The late ``core_clk`` registers of r21 all sit behind the six decoder clock gates of 104
+registers. Traced on r21 after its ECO (SS, extracted), the clock pin of
+``u_decode.g_component[0].g_word[1].u_gate.u_gate`` arrives at 251.8 ps, the gate output at
+280.2 ps, and its registers at 350.9 to 363.6 ps: the gated subtree adds 71 to 84 ps below the
+gate, through a root buffer 22 um east of the gate and third-level buffers up to 34 um from it.
+The encoder gates of 26 registers add 45 to 49 ps and their registers arrive within 12 ps of the
+tree's mean. Against the placement estimate at the tree, the routed arrivals of most registers
+fell by 45 to 49 ps, but those behind the four decoder gates on ``clkbuf_leaf_7_core_clock``
+fell by only 14 to 22 ps, so the balance that the builder struck on the estimate did not hold
+after routing. Taking the builder's nine delay buffers out, tried on a copy of r21's tree, raised
+the estimated skew from 59.6 to 89.4 ps, so the delay buffers were not the cause.
+
+r22 splits every clock gate of more than 26 registers before the tree (``flow/pre_cts.tcl``,
+halving the register set along its wider side), so that the decoder's gated nets look like the
+encoder's. On r21's placement it ran the tree stage only::
+
+    [INFO FLW-0735] u_decode.g_component\[0\].g_word\[1\].u_gate.u_gate: 104 registers split over 4 clock gates
+    [INFO FLW-0736] 6 clock gates split, 18 added
+
+=========================================  =========  =========
+Figure at the tree (SS, placement          r21        r22
+parasitics, no derates)
+=========================================  =========  =========
+core_clk registers, min (ps)               315.3      328.2
+core_clk registers, mean (ps)              343.2      344.0
+core_clk registers, max (ps)               374.9      372.8
+core_clk skew (ps)                         59.6       44.6
+Decoder gate to its registers (ps)         87 to 98   about 65
+Hold buffers after the tree                6,703      6,565
+Setup endpoints left after repair          1          0
+=========================================  =========  =========
+
+The change went into the flow, and the routed result is r24.
+
 Own checks seen to fail
 =======================
 
@@ -601,8 +639,15 @@ Check                            Bad input                                      
                                  swapped, one scan enable tied low, and a lockup latch of    passes; the wrong-phase latch is caught by
                                  the wrong phase (``scripts/scan_shift/selftest.sh``)        the trace, ``FAIL``, exit 1
 ``scripts/worst_paths.py``       a sign-off folder with no timing reports                    ``worst_paths: ... not found``, exit 1
+``scripts/scan_enable_proof``    ``vcap_func.sdc`` without the scan_en case analysis, and a  ``SE is X, not 0``, ``FAIL``, exit 1 on each
+``.tcl``                         copy with one SE pin on a data net (``make
+                                 scan_enable_proof_selftest``)
 ``scripts/handoff.sh``           a truncated LEF, a LEF cut at a pin, a truncated GDS        ODB-0292; 373 of 737 pins and no path
                                                                                              through the block; ``FAIL (1 views)``, exit 1
+``scripts/handoff/read_block``   the abstract with M7 obstructed over the whole block, and   ``the M7 obstruction covers the whole
+``.tcl``                         one with a single M7 obstruction rectangle removed          block``, ``no VIA67 fits on the VDD pins``;
+                                                                                             ``1.5014 um2 of the database's M7 shapes
+                                                                                             ... lie outside``; ``FAIL``
 ``scripts/layout_picture.py``    a missing ODB, a GDS given as ODB, a truncated ODB          a message and exit 1 for each
 ``make proof``                   the assertion moved to the cycle after an enabled read      ``Assert failed in miter``, ``DONE (FAIL)``
 ``flow/eco.tcl``                 a copy with one wire removed and one DRC marker added       ``the ECO result is not clean``

@@ -62,9 +62,14 @@ passed() {
 cp "$results/6_final.odb" "$views/vcap.odb" && cp "$results/6_final.gds" "$views/vcap.gds" \
   || fail "cannot copy from $results"
 
+# the abstract obstructs M7 around each M7 shape of the block by 0.072 um, the kit's M7 spacing next to a wire wider
+# than 0.032 um (the clock wires are 0.096 um). This also keeps a chip V6 cut beyond the 0.034 um V6 cut spacing.
+m7_margin=0.072
+
 # abstract, netlist with every instance, and one extraction
 openroad_session views write_views.tcl ODB="$views/vcap.odb" FACTS="$work/facts.txt" LEF="$views/vcap.lef" \
-  NETLIST="$views/vcap.v" SPEF="$work/vcap.spef" RCX_RULES="$flow_home/platforms/asap7/rcx_patterns.rules"
+  NETLIST="$views/vcap.v" SPEF="$work/vcap.spef" RCX_RULES="$flow_home/platforms/asap7/rcx_patterns.rules" \
+  M7_SHAPES="$work/m7_shapes.txt" M7_MARGIN=$m7_margin PYTHON="$python"
 views_job=$!
 
 # simulation netlist, compiled with the cell models that the scan shift test builds from Liberty
@@ -129,7 +134,7 @@ done
 # read-back
 for corner in $corners; do
   openroad_session "read_block_$corner" read_block.tcl FACTS="$work/facts.txt" LEF="$views/vcap.lef" \
-    LIBERTY="$views/vcap_$corner.lib" TOP="$work/handoff_top_$corner.v"
+    LIBERTY="$views/vcap_$corner.lib" TOP="$work/handoff_top_$corner.v" ODB="$views/vcap.odb" M7_MARGIN=$m7_margin
 done
 for mode in $modes; do
   openroad_session "read_netlist_$mode" read_netlist.tcl CORNER=$sdc_corner ODB= NETLIST="$views/vcap.v" \
@@ -190,8 +195,10 @@ lines=$out/handoff.txt
   report "$views/vcap.odb" "$(cmp -s "$results/6_final.odb" "$views/vcap.odb" && echo yes || echo no)" \
     "$(pass_if all_passed views timing_func_SS timing_func_TT timing_func_FF timing_shift_SS timing_shift_TT timing_shift_FF)" \
     "read_db in every session"
+  open=$(grep -h '^supply pins under open M7:' "$work/views.log" 2> /dev/null | cut -d: -f2-)
   report "$views/vcap.lef" "$(built views "$views/vcap.lef")" "$(pass_if all_passed read_block_SS read_block_TT read_block_FF)" \
-    "read_lef, pins on the edge, M1 to M7 obstructed, in the test tops"
+    "read_lef, pins on the edge, M1 to M6 obstructed, M7 around the block's M7 shapes, in the test tops;\
+ supply pins under open M7:${open:- no result}"
   for corner in $corners; do
     report "$views/vcap_$corner.lib" "$(built model_$corner "$views/vcap_$corner.lib")" "$(pass_if passed read_block_$corner)" \
       "read_liberty, test top links and times a path into and out of the block; mode func"
