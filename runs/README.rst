@@ -32,7 +32,7 @@ r18  test_clk delay lines, gates at registers  clock tree    n/a       n/a      
 r19  arrays mapped first, hold margin 12 ps    sign-off      +10.0     0         +0.7      0         0    4.63% hold buffers
 r20  clock gate inputs moved up the tree       global route  n/a       n/a       n/a       0         n/a  core_clk max 442 ps, dropped
 r21  gated drivers moved, routed-DB ECO        sign-off      +18.5     0         +3.3      0         0    4.89% hold buffers
-r22  clock gates split to 26 registers        clock tree    n/a       n/a       n/a       n/a       n/a  core_clk skew 44.6 ps, est.
+r22  clock gates split to 26 registers         clock tree    n/a       n/a       n/a       n/a       n/a  core_clk skew 44.6 ps, est.
 ===  ========================================  ============  ========  ========  ========  ========  ===  ==========================
 
 r01: first synthesis
