@@ -640,14 +640,14 @@ Check                            Bad input                                      
                                  the wrong phase (``scripts/scan_shift/selftest.sh``)        the trace, ``FAIL``, exit 1
 ``scripts/worst_paths.py``       a sign-off folder with no timing reports                    ``worst_paths: ... not found``, exit 1
 ``scripts/scan_enable_proof``    ``vcap_func.sdc`` without the scan_en case analysis, and a  ``SE is X, not 0``, ``FAIL``, exit 1 on each
-``.tcl``                         copy with one SE pin on a data net (``make
-                                 scan_enable_proof_selftest``)
+``.tcl``                         copy with one SE pin on a data net (make
+                                 scan_enable_proof_selftest)
 ``scripts/handoff.sh``           a truncated LEF, a LEF cut at a pin, a truncated GDS        ODB-0292; 373 of 737 pins and no path
                                                                                              through the block; ``FAIL (1 views)``, exit 1
-``scripts/handoff/read_block``   the abstract with M7 obstructed over the whole block, and   ``the M7 obstruction covers the whole
-``.tcl``                         one with a single M7 obstruction rectangle removed          block``, ``no VIA67 fits on the VDD pins``;
-                                                                                             ``1.5014 um2 of the database's M7 shapes
-                                                                                             ... lie outside``; ``FAIL``
+``scripts/handoff/read_block``   the abstract with M7 obstructed over the whole block, and   the M7 obstruction covers the whole block,
+``.tcl``                         one with a single M7 obstruction rectangle removed          no VIA67 fits on the VDD pins; 1.5014 um2
+                                                                                             of the database's M7 shapes lie outside
+                                                                                             the obstruction; ``FAIL``
 ``scripts/layout_picture.py``    a missing ODB, a GDS given as ODB, a truncated ODB          a message and exit 1 for each
 ``make proof``                   the assertion moved to the cycle after an enabled read      ``Assert failed in miter``, ``DONE (FAIL)``
 ``flow/eco.tcl``                 a copy with one wire removed and one DRC marker added       ``the ECO result is not clean``
