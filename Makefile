@@ -68,14 +68,22 @@ route: global_route
 	  $(STAMPS)/global_route flow/config.mk
 
 # the last timing misses are repaired on the routed database, with its own extraction, in a flow
-# variant of its own; the final report and the GDS are made from that variant
+# variant of its own; the final report and the GDS are made from that variant. A first round that
+# leaves only timing misses after rerouting hands its result to a second round.
 ECO_RESULTS = $(BUILD)/results/asap7/vcap/eco
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(abspath $(RESULTS))
 eco: route
 	$(STAGE) $(STAMPS)/eco $(ECO_RESULTS)/5_route.odb \
 	  "mkdir -p $(ECO_RESULTS) && ln -sf $(abspath $(RESULTS))/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v && \
-	   $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_4_eco_parasitics && \
-	   $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco" \
+	   rm -rf $(ECO_RESULTS)/round && \
+	   { $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_4_eco_parasitics && \
+	     $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	       ECO_NEXT_ROUND_DIR=$(abspath $(ECO_RESULTS))/round || \
+	     { test -f $(ECO_RESULTS)/round/5_route.odb && \
+	       $(ECO_ORFS) ECO_SOURCE_DIR=$(abspath $(ECO_RESULTS))/round run \
+	         RUN_SCRIPT=$(CURDIR)/scripts/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_4_eco_parasitics_2 && \
+	       $(ECO_ORFS) ECO_SOURCE_DIR=$(abspath $(ECO_RESULTS))/round run \
+	         RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2; }; }" \
 	  $(STAMPS)/route flow/config.mk flow/eco.tcl scripts/eco_parasitics.tcl constraints/vcap_flow.sdc
 
 final: eco

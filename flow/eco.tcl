@@ -263,8 +263,20 @@ regexp {VmHWM:\s+(\d+)} [exec cat /proc/[pid]/status] -> peak
 note [format "run time %.1f min, peak memory %.1f GB" [expr {([clock seconds] - $start_time) / 60.0}] \
   [expr {$peak / 1048576.0}]]
 close $report
-if {$drc_markers || $antenna_violations || $unrouted || $failing} {
+if {$drc_markers || $antenna_violations || $unrouted} {
   error "the ECO result is not clean"
+}
+
+# rerouting moves the slack of the new cells' neighbours (r24: two scan hops behind a gated net whose
+# driver was enlarged went from +2 ps in this session to -5.0 ps extracted), so a first round that
+# misses only timing hands its database to a second round with its own extraction
+if {$failing} {
+  if {[info exists ::env(ECO_NEXT_ROUND_DIR)] && $::env(ECO_NEXT_ROUND_DIR) ne ""} {
+    file mkdir $::env(ECO_NEXT_ROUND_DIR)
+    file rename -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(ECO_NEXT_ROUND_DIR)/5_route.odb
+    file rename -force $::env(RESULTS_DIR)/5_4_eco.sdc $::env(ECO_NEXT_ROUND_DIR)/5_route.sdc
+  }
+  error "the ECO result misses timing at $failing endpoints"
 }
 file rename -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
 file rename -force $::env(RESULTS_DIR)/5_4_eco.sdc $::env(RESULTS_DIR)/5_route.sdc
