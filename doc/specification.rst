@@ -937,13 +937,6 @@ tree, so that the macros are clocked with their registers. The flops that launch
 are RVT. A leaf net that drives only clock gates feeds no macro buffer, because its input is a
 subtree's delay ahead of the registers.
 
-A clock gate with more than 26 registers is split before the tree is built: its register set is
-halved along its wider side until each part has 26 registers at most, and each part gets its own
-copy of the gate on the same enable. The six decoder gates of 104 registers become 24 gates, and
-the design then has 54 clock gates. A gate of 104 registers got a two-level subtree whose upper
-nets routed slower than the builder's estimate, and its registers came about 70 ps after the
-tree's mean at SS, while the encoder gates of 26 registers stayed within 12 ps (r21, r22).
-
 Each clock gate is placed at the middle of its registers before the tree is built. Inside a gated
 subtree the builder can leave a buffer at a branch point of its own tree, up to 40 um from the
 registers that it drives, so after the tree every clock buffer that drives one group of registers

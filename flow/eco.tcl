@@ -69,6 +69,13 @@ proc endpoints_below {path_delay margin} {
   }
   return $ends
 }
+set hold_ends [endpoints_below min $hold_margin]
+set setup_ends [endpoints_below max $setup_margin]
+foreach {check ends} [list hold $hold_ends setup $setup_ends] {
+  dict for {pin slack} $ends {
+    note "to repair: $check $pin $slack ps"
+  }
+}
 
 # masters and pin places before the edits
 proc pin_places {net} {
@@ -93,39 +100,6 @@ foreach net [$block getNets] {
 
 remove_fillers
 global_route -start_incremental
-
-# clock slew: the typical limit is 60 ps, and on a register clock net the wire sets most of it, so a
-# net whose slowest register clock pin reaches 60 ps at the slow corner gets the kit's largest buffer
-# as its driver (r21: one decoder gated net, 61.8 ps at TT with BUFx12, 59.2 ps with BUFx24). This comes
-# before the endpoints are listed, because the stronger driver clocks its registers earlier: done after the
-# hold repair on r24, it left two shift hold misses (-5.0 ps at FF) on scan hops launched from those registers.
-set clock_drivers {}
-foreach pin [sta::all_registers -clock_pins] {
-  if {[get_property $pin slew_max] < 60} continue
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  if {[llength $driver] != 1} continue
-  set cell [get_cells -of_objects $driver]
-  if {![string match BUF* [get_property $cell ref_name]]} continue
-  dict set clock_drivers [get_full_name $cell] [list $cell [get_full_name [get_nets -of_objects $pin]]]
-}
-dict for {name entry} $clock_drivers {
-  lassign $entry cell net
-  set inst [sta::sta_to_db_inst $cell]
-  set before [[$inst getMaster] getName]
-  regsub {^BUFx[0-9a-z]+_} $before {BUFx24_} after
-  if {$after ne $before} {
-    $inst swapMaster [[ord::get_db] findMaster $after]
-  }
-  note "clock slew: $net driver $name $before to $after"
-}
-
-set hold_ends [endpoints_below min $hold_margin]
-set setup_ends [endpoints_below max $setup_margin]
-foreach {check ends} [list hold $hold_ends setup $setup_ends] {
-  dict for {pin slack} $ends {
-    note "to repair: $check $pin $slack ps"
-  }
-}
 
 # repair_timing re-estimates each net that it tries and keeps that estimate when it undoes the move.
 # The launch net of the worst hold path went from 6.6 to 12.4 fF, and the endpoint was reported mended
@@ -159,6 +133,29 @@ if {[dict size $setup_ends]} {
 # (r21: a 102-load buffer net at 321.3 ps against 320 ps at FF), so repair_design runs with a small
 # margin on the extracted parasitics
 repair_design -slew_margin 3 -cap_margin 3 -verbose
+
+# clock slew: the typical limit is 60 ps, and on a register clock net the wire sets most of it, so a
+# net whose slowest register clock pin reaches 60 ps at the slow corner gets the kit's largest buffer
+# as its driver (r21: one decoder gated net, 61.8 ps at TT with BUFx12, 59.2 ps with BUFx24)
+set clock_drivers {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property $pin slew_max] < 60} continue
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} continue
+  set cell [get_cells -of_objects $driver]
+  if {![string match BUF* [get_property $cell ref_name]]} continue
+  dict set clock_drivers [get_full_name $cell] [list $cell [get_full_name [get_nets -of_objects $pin]]]
+}
+dict for {name entry} $clock_drivers {
+  lassign $entry cell net
+  set inst [sta::sta_to_db_inst $cell]
+  set before [[$inst getMaster] getName]
+  regsub {^BUFx[0-9a-z]+_} $before {BUFx24_} after
+  if {$after ne $before} {
+    $inst swapMaster [[ord::get_db] findMaster $after]
+  }
+  note "clock slew: $net driver $name $before to $after"
+}
 
 # only new and resized cells move
 set locked {}
