@@ -4,15 +4,15 @@ Urtica-VCAP (`vcap`) is the video capture and frame-rate adapter of one channel 
 
 ![routed layout](runs/vcap_route.png)
 
-The picture is the routed design of run r21 after its ECO (`scripts/layout_picture.py`): macros outlined and named, standard cells coloured by unit, and the clock trunk on M6 and M7 in white. Coder line buffers (`predict`) stand along the north edge toward the west, decoder line buffers (`reconstruct`) along the south edge toward the east, the ingress FIFO on the west edge, the staging buffers on the east edge, the sink FIFO at the southwest and the page lists (`allocator`) in the middle of the north half.
+The picture is the routed design of run r21 after its ECO, which run r23 rebuilt identically from a clean checkout (`scripts/layout_picture.py`): macros outlined and named, standard cells coloured by unit, and the clock trunk on M6 and M7 in white. Coder line buffers (`predict`) stand along the north edge toward the west, decoder line buffers (`reconstruct`) along the south edge toward the east, the ingress FIFO on the west edge, the staging buffers on the east edge, the sink FIFO at the southwest and the page lists (`allocator`) in the middle of the north half.
 
-**Status: not signed off.** The sign-off command passes, but the project's own clock targets do not. The whole `signoff run` on the routed layout of run r21 after its ECO (flow of commit ff3daa8), in both modes at SS, TT and FF, gives `SIGNOFF PASS` with 28 checks passed (`runs/r21_signoff.txt`). Setup and hold are met in both modes at every corner, clock slew is at most 47.1 ps at TT, and rtl proves every register. Two of the project's own targets are missed, at the same registers behind decoder clock gates: the core_clk insertion delay (363.6 ps at SS against 350 ps) and skew (89.4 ps at SS against 80 ps; met at TT and FF). Both stand in `signoff/pending` with their figures, causes and the attempts made, and the run records are in `runs/README.rst`. The release is stated below.
+**Status: not signed off.** The sign-off command passes, but the project's own clock targets do not. The whole `signoff run` on the routed layout of run r21 after its ECO (flow of commit ff3daa8), in both modes at SS, TT and FF, gives `SIGNOFF PASS` with 28 checks passed (`runs/r21_signoff.txt`), and `make signoff` from a clean checkout of release 1.0 rebuilt the same database and the same result (run r23). Setup and hold are met in both modes at every corner, clock slew is at most 47.1 ps at TT, and rtl proves every register. Two of the project's own targets are missed, at the same registers behind decoder clock gates: the core_clk insertion delay (363.6 ps at SS against 350 ps) and skew (89.4 ps at SS against 80 ps; met at TT and FF). Both stand in `signoff/pending` with their figures, causes and the attempts made, and the run records are in `runs/README.rst`. Run r24, whose decoder clock gates were split, met the skew target at every corner and missed the insertion delay by 4.8 ps, but its sign-off found one M7 spacing violation after its ECO, so it is not the release. The release is stated below.
 
 **RTL freeze** was declared at commit 142fed9. Two RTL changes followed, each for a review finding with a bench run that failed before it (eight outstanding write bursts, and a plain valid and ready `cfg_rx`, in commit aa35fbd); `doc/design_review.rst` names them.
 
 ## Targets and measured figures
 
-All figures are from run r21 after its ECO, built from commit ff3daa8.
+All figures are from run r21 after its ECO, built from commit ff3daa8, and run r23 gave the same figures by `make signoff` from a clean checkout of commit 4a6b5ed.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -37,11 +37,13 @@ All figures are from run r21 after its ECO, built from commit ff3daa8.
 | Utilization | 54% | 53.8% of the core in the final layout, 52.1% after placement | `scripts/cell_count.tcl` |
 | Outline | die at most 50,573 um2 | 245.808 x 205.740 um (50,573 um2) | sign-off goals |
 | Equivalence of the final netlist with the RTL | proved | 15,471 of 15,473 registers proved, 2 on 20,000 random cycles | sign-off rtl |
-| Hand-off views | built and read back | 13 of 13 (`runs/r21_handoff.txt`) | `make handoff` |
+| Hand-off views | built and read back | 13 of 13 (`runs/r23_handoff.txt`); the abstract leaves 97.7% of the supply pins under open M7 | `make handoff` |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`. Its README, `runs/` and `signoff/pending` come from run r21 after its ECO, built with the flow of commit ff3daa8 from r19's placement (the stages before the clock tree are the same in both), and from the whole sign-off run on it, which gave `SIGNOFF PASS`. `make handoff` built and read back every view from that database (`runs/r21_handoff.txt`). The block is not signed off: the core_clk insertion delay and skew targets stay open, as stated above. `signoff run signoff/vcap.toml --release` on the same database gave `SIGNOFF PASS` with 29 checks passed, record included. A clean `make signoff` from this commit rebuilds r21 from synthesis; that rebuild has not been run end to end, since r21 took its placement from r19.
+Release 1.0 is the commit tagged `v1.0` (4a6b5ed). Its README, `runs/` and `signoff/pending` come from run r21 after its ECO, built with the flow of commit ff3daa8 from r19's placement, and from the whole sign-off run on it, which gave `SIGNOFF PASS`; `signoff run signoff/vcap.toml --release` on the same database gave `SIGNOFF PASS` with 29 checks passed, record included. Run r23 then ran `make signoff` on a clean checkout of that commit: every stage came out as in r21 (the same HPWL, hold buffers, ECO result and sign-off figures), the whole sign-off gave `SIGNOFF PASS` with 28 checks, `make measure` failed only on the two clock targets, and `make handoff` built and read back all 13 views.
+
+Release 1.1 is the commit tagged `v1.1`. Its database is r23's. Against release 1.0 it adds the proof of the scan data hold exception (`make scan_enable_proof`), an abstract with M7 open over the supply pins, the bench phase for a core reset during a configuration write, the review rows P-1 to P-3, and a second ECO round that runs only when the first leaves timing misses; none of these changes a stage's result on r23, whose first ECO round was clean. `make handoff` at this commit built and read back all 13 views from r23 (`runs/r23_handoff.txt`), and `signoff run signoff/vcap.toml --release` on it at this commit gave `SIGNOFF PASS` with 29 checks passed, record included (`runs/r23_signoff_release.txt`). The block is not signed off: the core_clk insertion delay and skew targets stay open, as stated above.
 
 ## Building and testing
 
@@ -49,7 +51,7 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs `signoff run signoff/vcap.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement with its own placed checks, `signoff run --early` on the placed database, `scripts/check_targets.tcl` the scan shift simulation on the stitched netlist and `make proof`. CI took 905 s on a clean clone of commit 282ff80. `make signoff` builds every stage to GDS and runs the whole sign-off and the project's own scripts (`make measure` for the trees, hold buffers, Vt share and cell counts, and `make scan_shift` on the final database); `make scan_shift_selftest` breaks chains in copies of the netlist and expects the simulation to fail; `make model` runs the reference model's self-test and `make xcheck` the four-state simulation. `make handoff` writes the views for chip integration from the final database and reads each one back (`doc/integration.rst`).
+It runs `signoff run signoff/vcap.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement with its own placed checks, `signoff run --early` on the placed database, `scripts/check_targets.tcl` the scan shift simulation on the stitched netlist and `make proof`. CI took 971 s on a clean clone of commit 778fd0f. `make signoff` builds every stage to GDS and runs the whole sign-off and the project's own scripts (`make measure` for the trees, hold buffers, Vt share and cell counts, `make scan_shift` on the final database, and `make scan_enable_proof`, which proves the hold exception to the scan data pins in `func`); `make scan_shift_selftest` breaks chains in copies of the netlist and expects the simulation to fail; `make model` runs the reference model's self-test and `make xcheck` the four-state simulation. `make handoff` writes the views for chip integration from the final database and reads each one back (`doc/integration.rst`).
 
 Tools the project needs, all installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, SymbiYosys with Yices (for `make proof`), KLayout's Python module and Python 3. No package is installed by CI.
 
