@@ -51,7 +51,7 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs `signoff run signoff/vcap.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement with its own placed checks, `signoff run --early` on the placed database, `scripts/check_targets.tcl` the scan shift simulation on the stitched netlist and `make proof`. CI took 971 s on a clean clone of commit 778fd0f. `make signoff` builds every stage to GDS and runs the whole sign-off and the project's own scripts (`make measure` for the trees, hold buffers, Vt share and cell counts, `make scan_shift` on the final database, and `make scan_enable_proof`, which proves the hold exception to the scan data pins in `func`); `make scan_shift_selftest` breaks chains in copies of the netlist and expects the simulation to fail; `make model` runs the reference model's self-test and `make xcheck` the four-state simulation. `make handoff` writes the views for chip integration from the final database and reads each one back (`doc/integration.rst`).
+It runs `signoff run signoff/vcap.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement with its own placed checks, `signoff run --early` on the placed database, `scripts/check_targets.tcl`, the scan shift simulation and `make scan_enable_proof` on the stitched netlist, and `make proof`. CI took 971 s on a clean clone of commit 778fd0f. `make signoff` builds every stage to GDS and runs the whole sign-off and the project's own scripts (`make measure` for the trees, hold buffers, Vt share and cell counts, `make scan_shift` on the final database, and `make scan_enable_proof`, which proves the hold exception to the scan data pins in `func`); `make scan_shift_selftest` breaks chains in copies of the netlist and expects the simulation to fail; `make model` runs the reference model's self-test and `make xcheck` the four-state simulation. `make handoff` writes the views for chip integration from the final database and reads each one back (`doc/integration.rst`).
 
 Tools the project needs, all installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, SymbiYosys with Yices (for `make proof`), KLayout's Python module and Python 3. No package is installed by CI.
 
