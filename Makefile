@@ -69,23 +69,26 @@ route: global_route
 	  $(STAMPS)/global_route flow/config.mk
 
 # the last timing misses are repaired on the routed database, with its own extraction, in a flow
-# variant of its own; the final report and the GDS are made from that variant. A first round that
-# leaves only timing misses after rerouting hands its result to a second round.
+# variant of its own; the final report and the GDS are made from that variant. A round that leaves
+# only timing or transition misses after rerouting hands its result to the next one, up to three.
 ECO_RESULTS = $(BUILD)/results/asap7/vcap/eco
-ECO_ORFS = $(ORFS) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(abspath $(RESULTS))
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 eco: route
 	$(STAGE) $(STAMPS)/eco $(ECO_RESULTS)/5_route.odb \
 	  "mkdir -p $(ECO_RESULTS) && ln -sf $(abspath $(RESULTS))/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v && \
-	   rm -rf $(ECO_RESULTS)/round && \
-	   { $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_4_eco_parasitics && \
-	     $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	       ECO_NEXT_ROUND_DIR=$(abspath $(ECO_RESULTS))/round || \
-	     { test -f $(ECO_RESULTS)/round/5_route.odb && \
-	       $(ECO_ORFS) ECO_SOURCE_DIR=$(abspath $(ECO_RESULTS))/round run \
-	         RUN_SCRIPT=$(CURDIR)/scripts/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_4_eco_parasitics_2 && \
-	       $(ECO_ORFS) ECO_SOURCE_DIR=$(abspath $(ECO_RESULTS))/round run \
-	         RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2; }; }" \
-	  $(STAMPS)/route flow/config.mk flow/eco.tcl scripts/eco_parasitics.tcl constraints/vcap_flow.sdc
+	   rm -rf $(ECO_RESULTS)/round* && from=$(abspath $(RESULTS)) && \
+	   for round in 1 2 3; do \
+	     suffix=\$$([ \$$round = 1 ] || echo _\$$round); \
+	     $(ECO_ORFS) ECO_SOURCE_DIR=\$$from run RUN_SCRIPT=$(CURDIR)/scripts/eco_parasitics.tcl \
+	       RUN_LOG_NAME_STEM=5_4_eco_parasitics\$$suffix || exit 1; \
+	     $(ECO_ORFS) ECO_SOURCE_DIR=\$$from ECO_ROUND=\$$round \
+	       ECO_NEXT_ROUND_DIR=\$$([ \$$round = 3 ] || echo $(abspath $(ECO_RESULTS))/round\$$round) \
+	       run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco\$$suffix && exit 0; \
+	     test -f $(ECO_RESULTS)/round\$$round/5_route.odb || exit 1; \
+	     from=$(abspath $(ECO_RESULTS))/round\$$round; \
+	   done; exit 1" \
+	  $(STAMPS)/route flow/config.mk flow/eco.tcl scripts/eco_parasitics.tcl scripts/eco_slew.tcl \
+	  scripts/measure_common.tcl constraints/vcap_flow.sdc constraints/vcap_func.sdc
 
 final: eco
 	$(STAGE) $(STAMPS)/final $(ECO_RESULTS)/6_final.gds \

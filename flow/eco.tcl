@@ -1,6 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set start_time [clock seconds]
-set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
+# the first round writes 5_4_eco.rpt, a later round N 5_4_eco_N.rpt
+set round [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) ne "" ? $::env(ECO_ROUND) : 1}]
+set suffix [expr {$round == 1 ? "" : "_$round"}]
+set report [open $::env(REPORTS_DIR)/5_4_eco$suffix.rpt w]
 
 proc note {text} {
   puts $text
@@ -125,6 +128,87 @@ foreach pin [dict keys $hold_ends] {
     [endpoint_slack $pin max]]
 }
 
+# nets whose loads the previous round's check found at 95% of the transition limit or more, at any
+# corner and each corner in a session of its own (scripts/eco_slew.tcl). The loads of such a net
+# that lie farther from its driver than the median go behind one new buffer of the driver's size,
+# placed at their centre, so that the net keeps half its pins and the far half gets a short net
+proc far_loads {net} {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 4} {
+    return [list $driver {}]
+  }
+  lassign [$driver getAvgXY] found dx dy
+  set ranked {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm]
+  }
+  set ranked [lsort -integer -index 0 $ranked]
+  set far {}
+  foreach item [lrange $ranked [expr {[llength $ranked] / 2}] end] {
+    lappend far [lindex $item 1]
+  }
+  return [list $driver $far]
+}
+set slew_nets [dict create]
+foreach list [lsort [glob -nocomplain $::env(ECO_SOURCE_DIR)/eco_slew_*.txt]] {
+  set stream [open $list]
+  foreach line [split [read $stream] "\n"] {
+    if {$line eq ""} continue
+    if {[llength $line] != 4 || [lindex $line 0] ne "slew"} {
+      error "unreadable line in $list: $line"
+    }
+    lassign $line kind pin slew net_name
+    if {![dict exists $slew_nets $net_name] || $slew > [dict get $slew_nets $net_name]} {
+      dict set slew_nets $net_name $slew
+    }
+  }
+  close $stream
+}
+set dbu [$block getDbUnitsPerMicron]
+dict for {net_name slew} $slew_nets {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "slew: net $net_name of the previous round is not in the database"
+  }
+  lassign [far_loads $net] driver far
+  if {![llength $far]} {
+    error "slew: net $net_name has no driver or fewer than four loads, and is not split"
+  }
+  set master [[$driver getInst] getMaster]
+  set cell [$master getName]
+  if {![string match BUF* $cell]} {
+    set cell BUFx10_ASAP7_75t_L
+  }
+  set sx 0
+  set sy 0
+  set pins {}
+  foreach iterm $far {
+    lassign [$iterm getAvgXY] found x y
+    incr sx $x
+    incr sy $y
+    lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  set cx [expr {double($sx) / [llength $far] / $dbu}]
+  set cy [expr {double($sy) / [llength $far] / $dbu}]
+  insert_buffer -buffer_cell $cell -load_pins $pins -location [list $cx $cy] -buffer_name eco_slew \
+    -net_name eco_slew_net
+  note [format "slew: %s at %.1f ps in the previous round, %d of %d loads behind a %s at (%.1f, %.1f)" \
+    $net_name $slew [llength $far] [expr {[llength [$net getITerms]] + [llength $far] - 2}] $cell $cx $cy]
+}
+# the split adds a stage in front of the far loads, so setup is listed again
+if {[dict size $slew_nets]} {
+  set setup_ends [endpoints_below max $setup_margin]
+}
+
 if {[dict size $setup_ends]} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 }
@@ -243,6 +327,36 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
 }
 set failing [summary after]
+
+# transition at every corner, each in a session of its own with this round's extraction; a listed
+# pin counts as a miss and its net is split in the next round
+set check [file join [file dirname [info script]] .. scripts eco_slew.tcl]
+set jobs ""
+foreach corner {SS TT FF} {
+  file delete -force $::env(RESULTS_DIR)/eco_slew_$corner.txt $::env(RESULTS_DIR)/eco_slew_$corner.rc
+  append jobs [format "env CORNER=%s ODB=%s SPEF=%s LIST=%s THREADS=2 %s -no_init -exit %s > %s 2>&1; echo \$? > %s &\n" \
+    $corner $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_4_eco_after.spef \
+    $::env(RESULTS_DIR)/eco_slew_$corner.txt [info nameofexecutable] $check \
+    $::env(LOG_DIR)/5_4_eco_slew${suffix}_$corner.log $::env(RESULTS_DIR)/eco_slew_$corner.rc]
+}
+append jobs "wait\n"
+exec bash -c $jobs
+set slew_pins 0
+foreach corner {SS TT FF} {
+  set log $::env(LOG_DIR)/5_4_eco_slew${suffix}_$corner.log
+  set text [exec cat $log]
+  if {![regexp -line {^eco_slew \S+: .*} $text summary_line]} {
+    error "the transition check at $corner did not finish: see $log"
+  }
+  note $summary_line
+  set pins [regexp -all -line {^slew } [exec cat $::env(RESULTS_DIR)/eco_slew_$corner.txt]]
+  set rc [string trim [exec cat $::env(RESULTS_DIR)/eco_slew_$corner.rc]]
+  if {$rc != 0 && $pins == 0} {
+    error "the transition check at $corner failed without a listed pin: see $log"
+  }
+  incr slew_pins $pins
+}
+incr failing $slew_pins
 regexp {VmHWM:\s+(\d+)} [exec cat /proc/[pid]/status] -> peak
 note [format "run time %.1f min, peak memory %.1f GB" [expr {([clock seconds] - $start_time) / 60.0}] \
   [expr {$peak / 1048576.0}]]
@@ -259,8 +373,11 @@ if {$failing} {
     file mkdir $::env(ECO_NEXT_ROUND_DIR)
     file rename -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(ECO_NEXT_ROUND_DIR)/5_route.odb
     file rename -force $::env(RESULTS_DIR)/5_4_eco.sdc $::env(ECO_NEXT_ROUND_DIR)/5_route.sdc
+    foreach corner {SS TT FF} {
+      file copy -force $::env(RESULTS_DIR)/eco_slew_$corner.txt $::env(ECO_NEXT_ROUND_DIR)/eco_slew_$corner.txt
+    }
   }
-  error "the ECO result misses timing at $failing endpoints"
+  error "the ECO result misses timing or transition at $failing endpoints and pins"
 }
 file rename -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
 file rename -force $::env(RESULTS_DIR)/5_4_eco.sdc $::env(RESULTS_DIR)/5_route.sdc
