@@ -6,7 +6,7 @@ The plan was reviewed against the requirements alone and fixed before design wor
 changed reset and packet rules were reviewed again in the same way (R2-1 to R2-5). A third review
 read the requirements and the specification as built (R3-1 to R3-5), and the routed runs r13 and
 r15 were reviewed against sign-off (L-1 to L-11). Probes of the configuration path and sign-off's
-exceptions note gave P-1 to P-3, and the run records of release 1.1 gave L-12 to L-15. Every finding but P-3, a request for a proof, was shown with a
+exceptions note gave P-1 to P-3, and the run records of release 1.1 gave L-12 to L-15, and those of the rework after it L-16. Every finding but P-3, a request for a proof, was shown with a
 failing case.
 The fix column gives the design as it now stands, and the last column names the testbench run
 (by its ``+test=`` name), script or run record that covers it. The four reset runs and the drops
@@ -261,6 +261,20 @@ L-15   In shift the delivered SDC held   medium    SE is held at 1 on each     m
        clock, and their SI pins were               checks and the hand-off
        unconstrained on r23.                       fail on any unconstrained
                                                    endpoint.
+L-16   Sign-off found 9 load pins of     medium    After each ECO round every  run r29 (round 1 listed
+       one 92-load net at 323.2 ps at              signal load pin is checked  67 pins of net7305 at up
+       FF against 320 ps (r27). The ECO            at SS, TT and FF, each      to 323.2 ps; round 2
+       judged slew with both corners in            corner in a session of its  split it), sign-off
+       one session, and the far loads              own, on the round's         electrical
+       of that net, 20 um from its                 extraction
+       driver, lost over 200 ps of slew            (``eco_slew.tcl`` in
+       on the wire.                                ``scripts/``). A pin at
+                                                   95% of the limit hands the
+                                                   database to the next
+                                                   round, which puts the
+                                                   net's far half of loads
+                                                   behind a buffer at their
+                                                   centre.
 P-1    Core write words still in the     medium    None in this release. The   bench run test=resets,
        cfg_rx receive buffer when                  interface specification     phase "core reset during
        ``core_closing_in_sink`` rises              states which words are      a write"
