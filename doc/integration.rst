@@ -33,8 +33,9 @@ Insertion delay
 The other channel of the bridge is the same layout with the same trees, so the chip keeps the
 two channels matched by delivering each clock to both instances with the same delay. The table
 gives the mean and the latest arrival from the clock pin at the register and macro clock pins,
-on the routed layout of run r26 with its extracted parasitics and without derates. The later runs
-changed only the ECO, which leaves the clock nets as they are.
+on the routed layout of run r26 with its extracted parasitics and without derates. Run r29, the
+database of release 1.2, gave the same figures (its flow changed only the ECO, which leaves the
+clock nets as they are).
 
 ========  ===============  ===============  ===============
 Clock     SS (ps)          TT (ps)          FF (ps)
@@ -303,31 +304,31 @@ cut further from the block's cuts than the V6 cut spacing of 0.034 um. A chip gr
 drop V6 vias onto the straps wherever M7 is open, and route over the block on M7 outside the
 obstruction as well as on M8 and M9.
 
-On run r21 (after its ECO) the M7 obstruction covers 2.3% of the block in 892 rectangles. The
+On run r29 (after its ECO) the M7 obstruction covers 2.0% of the block in 744 rectangles. The
 reachable pin area is given below, where a spot is a stretch of a strap on which a VIA67 fits
 with its M6 pad on the strap and its M7 pad outside the obstruction.
 
 ======  ==================================  ==========  ======================
 Net     Pin area under open M7              Spots       Straps with a spot
 ======  ==================================  ==========  ======================
-VDD     97.7%                               899         37 of 37
-VSS     97.7%                               902         38 of 38
+VDD     98.0%                               751         37 of 37
+VSS     98.1%                               754         38 of 38
 ======  ==================================  ==========  ======================
 
 The figures count the area outside the obstruction itself. A router that also keeps its own
 spacing from an obstruction stays a further 0.072 um away from it.
 
-The static IR drop on run r21 is 0.84% (5.9 mV on ``VDD``), with ideal supplies at the M6 pins,
+The static IR drop on run r29 is 0.96% (6.7 mV on ``VDD``; 0.80% on ``VSS``), with ideal supplies at the M6 pins,
 against the block's limit of 3%. The drop of the chip grid up to the pins adds to it. The power
-behind it is that of the testbench's workload run in ``func`` at TT, 140.3 mW on r21.
+behind it is that of the testbench's workload run in ``func`` at TT, 140.6 mW on r29.
 
 =========================================  ==========
 Part                                       Power (mW)
 =========================================  ==========
-Standard cells                             29.5
+Standard cells                             29.8
 SRAM macros, from the kit's Liberty views  72.8
 SRAM macros, added estimates               38.0
-Total                                      140.3
+Total                                      140.6
 =========================================  ==========
 
 The added estimates are 3 mW per fakeram_256x128, 1.5 mW per register file and 1 mW per
