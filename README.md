@@ -4,15 +4,15 @@ Urtica-VCAP (`vcap`) is the video capture and frame-rate adapter of one channel 
 
 ![routed layout](runs/vcap_route.png)
 
-The picture is the routed design of run r27 (`scripts/layout_picture.py`): macros outlined and named, standard cells coloured by unit, and the clock trunk on M6 and M7 in white. Coder line buffers (`predict`) stand along the north edge toward the west, decoder line buffers (`reconstruct`) along the south edge toward the east, the ingress FIFO on the west edge, the staging buffers on the east edge, the sink FIFO at the southwest and the page lists (`allocator`) in the middle of the north half.
+The picture is the routed design of run r29, release 1.2 (`scripts/layout_picture.py`): macros outlined and named, standard cells coloured by unit, and the clock trunk on M6 and M7 in white. Coder line buffers (`predict`) stand along the north edge toward the west, decoder line buffers (`reconstruct`) along the south edge toward the east, the ingress FIFO on the west edge, the staging buffers on the east edge, the sink FIFO at the southwest and the page lists (`allocator`) in the middle of the north half.
 
-**Status: not signed off.** `make signoff` from a clean checkout built runs r26 to r28, in which the project's own targets are met, the core_clk insertion delay and skew among them (332.7 ps and 57.1 ps at SS against 350 ps and 80 ps). The whole sign-off passes 27 of its 28 checks on run r27, the best database, and fails electrical: 9 load pins of one 92-load signal net reach 323.2 ps of slew at FF against 320 ps, after the ECO's own slew repair. The two items stand in `signoff/pending` with their cause and attempts, and the run records are in `runs/README.rst`. Every project script passed on r26.
+**Status: signed off, release 1.2.** `make signoff` from a clean checkout built run r29: `signoff run signoff/vcap.toml` gives SIGNOFF PASS with 28 checks, every project script passes, and every project target is met, the core_clk insertion delay and skew among them (332.7 ps and 57.1 ps at SS against 350 ps and 80 ps). `signoff run signoff/vcap.toml --release` on the same database gives SIGNOFF PASS with 29 checks, the lock compared among them (`runs/r29_signoff_release.txt`), `make handoff` reads back all 13 views, and `signoff/pending` is empty. The run records are in `runs/README.rst`.
 
 **RTL freeze** was declared at commit 142fed9. Two RTL changes followed, each for a review finding with a bench run that failed before it (eight outstanding write bursts, and a plain valid and ready `cfg_rx`, in commit aa35fbd); `doc/design_review.rst` names them.
 
 ## Targets and measured figures
 
-All figures are from run r27, built by `make signoff` from a clean checkout; the clock figures and the project scripts' results are those of r26, whose trees r27 keeps (its ECO leaves the clock nets alone).
+All figures are from run r29, built by `make signoff` from a clean checkout (`runs/README.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -21,11 +21,11 @@ All figures are from run r27, built by `make signoff` from a clean checkout; the
 | Bench runs | all pass | 12 of 12, and on both netlists (gatesim) | sign-off |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 15 of 20; the survivor is proved equivalent where it is sampled (`make proof`) | sign-off |
 | Coverage of RTL lines and branches | at least 90% each | 97.0% lines, 96.1% branches | sign-off |
-| Instance count | about 50,000 planned; corrected to about 73,400 at `CW_ENTRIES` 8 (specification, section Area and outline) | 73,410 standard cells after synthesis, 71,707 after placement, 79,455 final | `scripts/cell_count.tcl` |
+| Instance count | about 50,000 planned; corrected to about 73,400 at `CW_ENTRIES` 8 (specification, section Area and outline) | 73,410 standard cells after synthesis, 71,707 after placement, 79,456 final | `scripts/cell_count.tcl` |
 | Scan chains | 32, at most 500 flops each | 32, at most 481; all shift correctly | `make scan_shift` |
 | Setup, both modes, SS, TT and FF, routed | met | +3.0 ps worst (`func`, SS) | sign-off |
 | Hold, both modes, SS, TT and FF, routed | met | +1.3 ps worst (`shift`, FF) | sign-off |
-| Slew, capacitance, fanout | within limits | missed: 9 pins at up to 323.2 ps at FF against 320 ps (`signoff/pending`) | sign-off |
+| Slew, capacitance, fanout | within limits | slew 301.0 ps worst at SS, 278.3 ps at FF (limit 320 ps); capacitance 15.3 fF worst (limit 23.04 fF) | sign-off |
 | Clock slew | at most 60 ps | 54.2 ps at TT | sign-off |
 | Routing | no overflow, no violation | global route overflow 0; detailed route and ECO 0 violations; DRC 0 | flow, sign-off |
 | Insertion delay per functional tree | at most 350 ps | core_clk 332.7 ps at SS, 263.9 ps at TT, 227.9 ps at FF; vid, mem, sink at most 199.9 ps | `scripts/clock_report.tcl`, routed |
@@ -38,11 +38,11 @@ All figures are from run r27, built by `make signoff` from a clean checkout; the
 | Outline | die at most 50,573 um2 | 245.808 x 205.740 um (50,573 um2) | sign-off goals |
 | Equivalence of the final netlist with the RTL | proved | sign-off rtl passes (7 of 7) | sign-off rtl |
 | Reset handshake counts | as the integration notes state | all, on 12 core, 10 sink and 10 vid resets | `make reset_probe` |
-| Hand-off views | built and read back | 13 of 13 on r27, 0 unconstrained endpoints in both modes | `make handoff` |
+| Hand-off views | built and read back | 13 of 13 on r29, 0 unconstrained endpoints in both modes | `make handoff` |
 
 ## Releases
 
-Release 1.2 is not cut. Against release 1.1 the flow changes the clock tree: every clock gate is split into compact groups of at most 20 registers and stands in the tree as a leaf buffer, clock wires are estimated with the extracted figures of the routed trunk, and the trunk keeps the LEF's wide-wire spacing (`doc/specification.rst`, section Clock tree as built). The ECO leaves clock nets alone and repairs slew with a 10% margin. The shift constraints time the registers behind the clock gates, and the hand-off read-back requires 0 unconstrained endpoints in both modes. `make reset_probe` checks the reset handshake counts on the RTL, and `make signoff` runs every check before it fails. Runs r26 to r28 are `make signoff` on one clean checkout, advanced during the tree stage over commits that change no flow input and then over the ECO's commits (`runs/README.rst`). r27 meets every project target and fails sign-off's electrical check on 9 pins, so no `--release` run was made.
+Release 1.2 is the commit tagged `v1.2`, with run r29's database, built by `make signoff` from a clean checkout and followed by `make handoff` (13 views read back) and `signoff run signoff/vcap.toml --release` (SIGNOFF PASS). Against release 1.1 the flow changes the clock tree: every clock gate is split into compact groups of at most 20 registers and stands in the tree as a leaf buffer, clock wires are estimated with the extracted figures of the routed trunk, and the trunk keeps the LEF's wide-wire spacing (`doc/specification.rst`, section Clock tree as built). The core_clk insertion delay falls from 363.6 to 332.7 ps and its skew from 89.4 to 57.1 ps at SS, and hold buffers from 4.89% to 4.02% of the cell area. The ECO leaves clock nets alone, and after each round it checks slew at SS, TT and FF, each corner in a session of its own on the round's extraction (`scripts/eco_slew.tcl`); a net with a load pin at 95% of the limit is split in the next round. The shift constraints time the registers behind the clock gates, and the hand-off read-back requires 0 unconstrained endpoints in both modes. `make reset_probe` checks the reset handshake counts on the RTL, and `make signoff` runs every check before it fails. Setup margin is +3.0 ps at SS (+18.5 ps in release 1.1): before the ECO the routed database misses setup by 26.9 ps on decoder paths, and the ECO's setup repair closes it. Runs r26 to r28 on the way are recorded in `runs/README.rst`: r27 met every project target and failed sign-off's electrical check on 9 pins at FF, which r29's ECO check removes.
 
 Release 1.1 is the commit tagged `v1.1` (34c327c), with run r23's database. It is not signed off: the core_clk insertion delay (363.6 ps at SS) and skew (89.4 ps at SS) missed their targets. `signoff run signoff/vcap.toml --release` on it gave `SIGNOFF PASS` with 29 checks passed (`runs/r23_signoff_release.txt`), and it stays buildable from its commit.
 
