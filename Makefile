@@ -2,6 +2,8 @@ SHELL := /bin/bash
 BUILD ?= build/flow
 NUM_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
+# the project scripts that openroad runs read it from the environment
+export FLOW_HOME
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 
