@@ -42,7 +42,7 @@ All figures are from run r29, built by `make signoff` from a clean checkout (`ru
 
 ## Releases
 
-Release 1.2 is the commit tagged `v1.2`, with run r29's database, built by `make signoff` from a clean checkout, at commit c186266 from the tree stage on and at ee1e6b8, with the same flow inputs, before it (`runs/README.rst`); the commits after c186266 change only documents, run records and `signoff/pending` and followed by `make handoff` (13 views read back) and `signoff run signoff/vcap.toml --release` (SIGNOFF PASS). Against release 1.1 the flow changes the clock tree: every clock gate is split into compact groups of at most 20 registers and stands in the tree as a leaf buffer, clock wires are estimated with the extracted figures of the routed trunk, and the trunk keeps the LEF's wide-wire spacing (`doc/specification.rst`, section Clock tree as built). The core_clk insertion delay falls from 363.6 to 332.7 ps and its skew from 89.4 to 57.1 ps at SS, and hold buffers from 4.89% to 4.02% of the cell area. The ECO leaves clock nets alone, and after each round it checks slew at SS, TT and FF, each corner in a session of its own on the round's extraction (`scripts/eco_slew.tcl`); a net with a load pin at 95% of the limit is split in the next round. The shift constraints time the registers behind the clock gates, and the hand-off read-back requires 0 unconstrained endpoints in both modes. `make reset_probe` checks the reset handshake counts on the RTL, and `make signoff` runs every check before it fails. Setup margin is +3.0 ps at SS (+18.5 ps in release 1.1): before the ECO the routed database misses setup by 26.9 ps on decoder paths, and the ECO's setup repair closes it. Runs r26 to r28 on the way are recorded in `runs/README.rst`: r27 met every project target and failed sign-off's electrical check on 9 pins at FF, which r29's ECO check removes.
+Release 1.2 is the commit tagged `v1.2`, with run r29's database. r29 is `make signoff` from a clean checkout, at commit ee1e6b8 up to placement and at c186266, with the same inputs to those stages, from the tree stage on (`runs/README.rst`), followed by `make handoff` (13 views read back) and `signoff run signoff/vcap.toml --release` (SIGNOFF PASS). The commits after c186266 change only documents, run records, `signoff/pending` and the Makefile's export of FLOW_HOME, which changes no stage's command or input. Against release 1.1 the flow changes the clock tree: every clock gate is split into compact groups of at most 20 registers and stands in the tree as a leaf buffer, clock wires are estimated with the extracted figures of the routed trunk, and the trunk keeps the LEF's wide-wire spacing (`doc/specification.rst`, section Clock tree as built). The core_clk insertion delay falls from 363.6 to 332.7 ps and its skew from 89.4 to 57.1 ps at SS, and hold buffers from 4.89% to 4.02% of the cell area. The ECO leaves clock nets alone, and after each round it checks slew at SS, TT and FF, each corner in a session of its own on the round's extraction (`scripts/eco_slew.tcl`); a net with a load pin at 95% of the limit is split in the next round. The shift constraints time the registers behind the clock gates, and the hand-off read-back requires 0 unconstrained endpoints in both modes. `make reset_probe` checks the reset handshake counts on the RTL, and `make signoff` runs every check before it fails. Setup margin is +3.0 ps at SS (+18.5 ps in release 1.1): before the ECO the routed database misses setup by 26.9 ps on decoder paths, and the ECO's setup repair closes it. Runs r26 to r28 on the way are recorded in `runs/README.rst`: r27 met every project target and failed sign-off's electrical check on 9 pins at FF, which r29's ECO check removes.
 
 Release 1.1 is the commit tagged `v1.1` (34c327c), with run r23's database. It is not signed off: the core_clk insertion delay (363.6 ps at SS) and skew (89.4 ps at SS) missed their targets. `signoff run signoff/vcap.toml --release` on it gave `SIGNOFF PASS` with 29 checks passed (`runs/r23_signoff_release.txt`), and it stays buildable from its commit.
 
@@ -54,7 +54,7 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs `signoff run signoff/vcap.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement with its own placed checks, `signoff run --early` on the placed database, `scripts/check_targets.tcl`, the scan shift simulation and `make scan_enable_proof` on the stitched netlist, `make proof` and `make reset_probe`. CI took 1,023 s on a clean clone of commit 0037c07. `make signoff` builds every stage to GDS and runs the whole sign-off and the project's own scripts (`make measure` for the trees, hold buffers, Vt share and cell counts, `make scan_shift` on the final database, `make scan_enable_proof`, which proves the hold exception to the scan data pins in `func`, `make xcheck` and `make reset_probe`, and fails at the end with the list of those that failed); `make scan_shift_selftest` breaks chains in copies of the netlist and expects the simulation to fail; `make model` runs the reference model's self-test and `make xcheck` the four-state simulation. `make handoff` writes the views for chip integration from the final database and reads each one back (`doc/integration.rst`).
+It runs `signoff run signoff/vcap.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement with its own placed checks, `signoff run --early` on the placed database, `scripts/check_targets.tcl`, the scan shift simulation and `make scan_enable_proof` on the stitched netlist, `make proof` and `make reset_probe`. CI (`.ci/run` under `env -i` with an empty HOME) took 1,892 s on a clean clone of commit 6565737. `make signoff` builds every stage to GDS and runs the whole sign-off and the project's own scripts (`make measure` for the trees, hold buffers, Vt share and cell counts, `make scan_shift` on the final database, `make scan_enable_proof`, which proves the hold exception to the scan data pins in `func`, `make xcheck` and `make reset_probe`, and fails at the end with the list of those that failed); `make scan_shift_selftest` breaks chains in copies of the netlist and expects the simulation to fail; `make model` runs the reference model's self-test and `make xcheck` the four-state simulation. `make handoff` writes the views for chip integration from the final database and reads each one back (`doc/integration.rst`).
 
 Tools the project needs, all installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, SymbiYosys with Yices (for `make proof`), KLayout's Python module and Python 3. No package is installed by CI.
 
