@@ -44,7 +44,7 @@ All figures are from run r29, built by `make signoff` from a clean checkout (`ru
 
 Release 1.2 is the commit tagged `v1.2`, with run r29's database. r29 is `make signoff` from a clean checkout, at commit ee1e6b8 up to placement and at c186266, with the same inputs to those stages, from the tree stage on (`runs/README.rst`), followed by `make handoff` (13 views read back) and `signoff run signoff/vcap.toml --release` (SIGNOFF PASS). The commits after c186266 change only documents, run records, `signoff/pending` and the Makefile's export of FLOW_HOME, which changes no stage's command or input. Against release 1.1 the flow changes the clock tree: every clock gate is split into compact groups of at most 20 registers and stands in the tree as a leaf buffer, clock wires are estimated with the extracted figures of the routed trunk, and the trunk keeps the LEF's wide-wire spacing (`doc/specification.rst`, section Clock tree as built). The core_clk insertion delay falls from 363.6 to 332.7 ps and its skew from 89.4 to 57.1 ps at SS, and hold buffers from 4.89% to 4.02% of the cell area. The ECO leaves clock nets alone, and after each round it checks slew at SS, TT and FF, each corner in a session of its own on the round's extraction (`scripts/eco_slew.tcl`); a net with a load pin at 95% of the limit is split in the next round. The shift constraints time the registers behind the clock gates, and the hand-off read-back requires 0 unconstrained endpoints in both modes. `make reset_probe` checks the reset handshake counts on the RTL, and `make signoff` runs every check before it fails. Setup margin is +3.0 ps at SS (+18.5 ps in release 1.1): before the ECO the routed database misses setup by 26.9 ps on decoder paths, and the ECO's setup repair closes it. Runs r26 to r28 on the way are recorded in `runs/README.rst`: r27 met every project target and failed sign-off's electrical check on 9 pins at FF, which r29's ECO check removes.
 
-Release 1.1 is the commit tagged `v1.1` (34c327c), with run r23's database. It is not signed off: the core_clk insertion delay (363.6 ps at SS) and skew (89.4 ps at SS) missed their targets. `signoff run signoff/vcap.toml --release` on it gave `SIGNOFF PASS` with 29 checks passed (`runs/r23_signoff_release.txt`), and it stays buildable from its commit.
+Release 1.1 is the commit tagged `v1.1` (35a3398, which adds only a README line to 34c327c), with run r23's database. It is not signed off: the core_clk insertion delay (363.6 ps at SS) and skew (89.4 ps at SS) missed their targets. `signoff run signoff/vcap.toml --release` on it gave `SIGNOFF PASS` with 29 checks passed (`runs/r23_signoff_release.txt`), and it stays buildable from its commit.
 
 Release 1.0 is the commit tagged `v1.0` (4a6b5ed), with run r21's database, which run r23 rebuilt identically from a clean checkout. It has the same two misses as release 1.1.
 
