@@ -1,12 +1,14 @@
 #!/bin/bash
-# Reset handshake check on the RTL: the testbench's reset run with a probe bound into vcap_clock_reset.
-# usage: [BUILD=folder] [PROBE=file.sv] scripts/reset_probe.sh
+# Reset handshake check on the RTL: the testbench's reset run with probes bound into vcap_clock_reset and the two-clock FIFOs.
+# usage: [BUILD=folder] [DESIGN=design.json] [PROBE=file.sv] [FIFO_PROBE=file.sv] scripts/reset_probe.sh
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 build=${BUILD:-build/reset_probe}
+design_json=${DESIGN:-design.json}
 probe=${PROBE:-tb/vcap_reset_probe.sv}
+fifo_probe=${FIFO_PROBE:-}
 verilator=${VERILATOR:-verilator}
 python=${PYTHON:-python3}
 
@@ -19,20 +21,30 @@ fail() {
 for tool in "$verilator" "$python" make timeout; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
+[ -f "$design_json" ] || fail "$design_json not found"
 [ -f "$probe" ] || fail "$probe not found"
+[ -z "$fifo_probe" ] || [ -f "$fifo_probe" ] || fail "$fifo_probe not found"
+[ -n "$fifo_probe" ] || echo "reset_probe: FIFO_PROBE is empty, the FIFO pointers are not checked"
 mkdir -p "$build" || fail "cannot create $build"
 build=$(cd "$build" && pwd)
 rm -rf "$build/obj" "$build/models.sv" "$build/build.log" "$build/resets.log"
 
-# design, bench and macro lists and the core_clk period as sign-off takes them
-read -r period design bench macros < <("$python" - <<'PY'
-import json
-d = json.load(open("design.json"))
+# design, bench and macro lists and the core_clk period as sign-off takes them, and the include
+# folders: the design's own and every folder that holds one of its files
+read -r period design bench macros includes < <("$python" - "$design_json" <<'PY'
+import json, os, sys
+d = json.load(open(sys.argv[1]))
 period = [c["period_ns"] for c in d["clocks"] if c["port"] == "core_clk"][0]
-print(period, ",".join(d["files"]), ",".join(d["bench"]["files"]), ",".join(d["macros"]))
+folders = list(dict.fromkeys(os.path.abspath(f) for f in d["inc"] + [os.path.dirname(f) for f in d["files"]]))
+print(period, ",".join(d["files"]), ",".join(d["bench"]["files"]), ",".join(d["macros"]), ",".join(folders))
 PY
-) || fail "design.json not read"
-[ -n "$macros" ] || fail "no macros in design.json"
+) || fail "$design_json not read"
+[ -n "$macros" ] || fail "no macros in $design_json"
+[ -n "$includes" ] || fail "no include folders from $design_json"
+include_options=()
+for folder in ${includes//,/ }; do
+  include_options+=("-I$folder")
+done
 
 # macro models, and functional models of the kit cells that the RTL instantiates
 {
@@ -75,7 +87,7 @@ start=$(date +%s)
 timeout 900 "$verilator" --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
   -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir "$build/obj" --cc --main --exe --prefix Vbench \
   --top-module vcap_tb -o bench --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 -j 4 \
-  -I"$root/tb" -I"$root/rtl" -I"$root" "$build/models.sv" ${design//,/ } ${bench//,/ } "$probe" \
+  -I"$root/tb" "${include_options[@]}" -I"$root" "$build/models.sv" ${design//,/ } ${bench//,/ } "$probe" $fifo_probe \
   > "$build/build.log" 2>&1 || fail "verilator failed, see $build/build.log"
 timeout 900 make -s -C "$build/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= >> "$build/build.log" 2>&1 \
   || fail "compile failed, see $build/build.log"
@@ -92,5 +104,9 @@ grep -E '^(BENCH|RESET PROBE) ' "$build/resets.log"
 grep -q '^BENCH PASS' "$build/resets.log" || fail "no BENCH PASS"
 ! grep -q '^BENCH FAIL' "$build/resets.log" || fail "BENCH FAIL"
 ! grep -q '^RESET PROBE FAIL' "$build/resets.log" || fail "RESET PROBE FAIL"
+# one line for each of the design's eight two-clock FIFOs
+if [ -n "$fifo_probe" ]; then
+  [ "$(grep -c '^RESET PROBE FIFO ' "$build/resets.log")" = 8 ] || fail "not exactly eight RESET PROBE FIFO lines"
+fi
 [ "$(grep -c '^RESET PROBE PASS' "$build/resets.log")" = 1 ] || fail "not exactly one RESET PROBE PASS line"
 echo "reset_probe: PASS"

@@ -3,12 +3,14 @@
 set -e
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${XCHECK_BUILD:-$root/build/xcheck}
+# the folder that holds rtl/ and tb/ (a patched copy for an ECO)
+source=${XCHECK_SOURCE:-.}
 cells=${FLOW_HOME:?FLOW_HOME must point at OpenROAD-flow-scripts/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$build"
 cd "$root"
 
 iverilog -g2012 -o "$build/vcap_xcheck.vvp" -s vcap_xcheck_tb \
-    tb/vcap_xcheck_tb.sv rtl/vcap_pkg.sv $(ls rtl/*.sv | grep -v '/vcap_pkg.sv$') models/*.sv \
+    "$source/tb/vcap_xcheck_tb.sv" "$source/rtl/vcap_pkg.sv" $(ls "$source"/rtl/*.sv | grep -v '/vcap_pkg.sv$') models/*.sv \
     "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
     "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" \
     "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
