@@ -21,9 +21,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
   OUTLINE_TCL=$(abspath $(OUTLINE_TCL))
 STAGE = STAGE_SETTINGS="$(DONT_USE) $(VERILOG_FILES)" scripts/stage.sh
 
-.PHONY: all synth outline floorplan global_place place cts global_route route eco final early place_checks check_targets \
-  test signoff measure scan_shift scan_shift_selftest scan_enable_proof scan_enable_proof_selftest handoff proof model xcheck \
-  reset_probe clean
+.PHONY: all synth outline floorplan global_place place cts global_route route eco final eco1_src eco1_synth \
+  eco1_diff eco1_place eco1 eco1_final eco1_except early place_checks check_targets \
+  test signoff measure scan_shift scan_shift_selftest scan_enable_proof scan_enable_proof_selftest handoff handoff_eco1 proof model xcheck \
+  reset_probe xcheck_eco1 reset_probe_eco1 reset_probe_eco1_selftest clean
 
 all: final
 
@@ -75,20 +76,25 @@ route: global_route
 # only timing or transition misses after rerouting hands its result to the next one, up to three.
 ECO_RESULTS = $(BUILD)/results/asap7/vcap/eco
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
-eco: route
-	$(STAGE) $(STAMPS)/eco $(ECO_RESULTS)/5_route.odb \
-	  "mkdir -p $(ECO_RESULTS) && ln -sf $(abspath $(RESULTS))/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v && \
-	   rm -rf $(ECO_RESULTS)/round* && from=$(abspath $(RESULTS)) && \
+# rounds of repair on a routed database: $(1) the variant's results, $(2) its ORFS command, $(3) the
+# database to start from, $(4) the netlist that the variant's finish takes, $(5) the round's script
+define ECO_ROUNDS
+mkdir -p $(1) && ln -sf $(abspath $(4)) $(1)/1_2_yosys.v && \
+	   rm -rf $(1)/round* && from=$(abspath $(3)) && \
 	   for round in 1 2 3; do \
 	     suffix=\$$([ \$$round = 1 ] || echo _\$$round); \
-	     $(ECO_ORFS) ECO_SOURCE_DIR=\$$from run RUN_SCRIPT=$(CURDIR)/scripts/eco_parasitics.tcl \
+	     $(2) ECO_SOURCE_DIR=\$$from run RUN_SCRIPT=$(CURDIR)/scripts/eco_parasitics.tcl \
 	       RUN_LOG_NAME_STEM=5_4_eco_parasitics\$$suffix || exit 1; \
-	     $(ECO_ORFS) ECO_SOURCE_DIR=\$$from ECO_ROUND=\$$round \
-	       ECO_NEXT_ROUND_DIR=\$$([ \$$round = 3 ] || echo $(abspath $(ECO_RESULTS))/round\$$round) \
-	       run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco\$$suffix && exit 0; \
-	     test -f $(ECO_RESULTS)/round\$$round/5_route.odb || exit 1; \
-	     from=$(abspath $(ECO_RESULTS))/round\$$round; \
-	   done; exit 1" \
+	     $(2) ECO_SOURCE_DIR=\$$from ECO_ROUND=\$$round \
+	       ECO_NEXT_ROUND_DIR=\$$([ \$$round = 3 ] || echo $(abspath $(1))/round\$$round) \
+	       run RUN_SCRIPT=$(CURDIR)/$(5) RUN_LOG_NAME_STEM=5_4_eco\$$suffix && exit 0; \
+	     test -f $(1)/round\$$round/5_route.odb || exit 1; \
+	     from=$(abspath $(1))/round\$$round; \
+	   done; exit 1
+endef
+eco: route
+	$(STAGE) $(STAMPS)/eco $(ECO_RESULTS)/5_route.odb \
+	  "$(call ECO_ROUNDS,$(ECO_RESULTS),$(ECO_ORFS),$(RESULTS),$(RESULTS)/1_2_yosys.v,flow/eco.tcl)" \
 	  $(STAMPS)/route flow/config.mk flow/eco.tcl scripts/eco_parasitics.tcl scripts/eco_slew.tcl \
 	  scripts/measure_common.tcl constraints/vcap_flow.sdc constraints/vcap_func.sdc
 
@@ -96,6 +102,78 @@ final: eco
 	$(STAGE) $(STAMPS)/final $(ECO_RESULTS)/6_final.gds \
 	  "$(ECO_ORFS) do-finish do-gds" \
 	  $(STAMPS)/eco flow/config.mk
+
+# ECO 1: a functional fix of the released database. eco/vcap_eco1.patch is applied to a copy of rtl/
+# and tb/, the patched RTL is synthesized with the release's script, the registers whose next state
+# changed are found by comparing the two netlists, and their cones are copied into a copy of the
+# released database, then placed, routed and repaired with M7 held
+ECO1 = build/eco1
+ECO1_SRC = $(ECO1)/src
+ECO1_FLOW = $(ECO1)/flow
+ECO1_SYNTH = $(ECO1_FLOW)/results/asap7/vcap/base/1_2_yosys.v
+ECO1_PATCH_RESULTS = $(BUILD)/results/asap7/vcap/eco1_patch
+ECO1_RESULTS = $(BUILD)/results/asap7/vcap/eco1
+ECO1_ORFS = $(ORFS) FLOW_VARIANT=eco1 ECO_HOLD_LAYERS=M7
+# the released database that the ECO starts from
+RELEASE_RESULTS ?= $(ECO_RESULTS)
+RELEASE_STAMP ?= $(STAMPS)/final
+LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO1_LIBERTY = $(sort $(wildcard $(LIBERTY)/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*))
+
+# files whose content did not change stay in place, so that runs reading the copy can go on
+eco1_src:
+	rm -rf $(ECO1_SRC).new
+	mkdir -p $(ECO1_SRC).new $(ECO1_SRC)
+	cp -r rtl tb $(ECO1_SRC).new/
+	patch -s -d $(ECO1_SRC).new -p1 < eco/vcap_eco1.patch
+	rsync -rc --delete $(ECO1_SRC).new/ $(ECO1_SRC)/
+	rm -rf $(ECO1_SRC).new
+
+eco1_synth: eco1_src
+	$(STAGE) $(STAMPS)/eco1_synth $(ECO1_SYNTH) \
+	  "$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	     WORK_HOME=$(abspath $(ECO1_FLOW)) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+	     OUTLINE_TCL=$(abspath $(OUTLINE_TCL)) VERILOG_FILES=\"\$$(ls $(abspath $(ECO1_SRC))/rtl/*.sv | sort | tr '\n' ' ')\" \
+	     do-yosys-canonicalize do-yosys" \
+	  $(ECO1_SRC)/rtl flow/synth.mk flow/synth_memories.tcl constraints/vcap_flow.sdc
+
+eco1_diff: eco1_synth
+	$(STAGE) $(STAMPS)/eco1_diff $(ECO1)/patch/patch.txt \
+	  "mkdir -p $(ECO1)/patch && \
+	   scripts/eco1_netlist_json.sh $(RESULTS)/1_2_yosys.v $(ECO1)/patch/release.json && \
+	   scripts/eco1_netlist_json.sh $(ECO1_SYNTH) $(ECO1)/patch/patched.json && \
+	   ODB=$(RELEASE_RESULTS)/6_final.odb OUT=$(ECO1)/patch/release_cells.txt \
+	     $(OPENROAD) -no_init -exit scripts/eco1_db_cells.tcl > $(ECO1)/patch/release_cells.log 2>&1 && \
+	   python3 scripts/eco1_netlist_diff.py $(ECO1)/patch/release.json $(ECO1)/patch/patched.json \
+	     $(ECO1)/patch/release_cells.txt $(ECO1)/patch/patch.txt $(ECO1_LIBERTY) | tee $(ECO1)/patch/diff.log" \
+	  $(STAMPS)/eco1_synth $(STAMPS)/synth $(RELEASE_STAMP) scripts/eco1_netlist_json.sh scripts/eco1_db_cells.tcl \
+	  scripts/eco1_netlist_diff.py
+
+eco1_place: eco1_diff
+	$(STAGE) $(STAMPS)/eco1_place $(ECO1_PATCH_RESULTS)/5_route.odb \
+	  "mkdir -p $(ECO1_PATCH_RESULTS) && $(ORFS) FLOW_VARIANT=eco1_patch \
+	     ECO1_START_ODB=$(abspath $(RELEASE_RESULTS))/6_final.odb ECO1_PATCH=$(abspath $(ECO1))/patch/patch.txt \
+	     run RUN_SCRIPT=$(CURDIR)/flow/eco1_patch.tcl RUN_LOG_NAME_STEM=5_4_eco1_patch" \
+	  $(STAMPS)/eco1_diff flow/config.mk flow/eco1_patch.tcl flow/eco_hold.tcl
+
+eco1: eco1_place
+	$(STAGE) $(STAMPS)/eco1 $(ECO1_RESULTS)/5_route.odb \
+	  "$(call ECO_ROUNDS,$(ECO1_RESULTS),$(ECO1_ORFS),$(ECO1_PATCH_RESULTS),$(ECO1_SYNTH),flow/eco1_rounds.tcl)" \
+	  $(STAMPS)/eco1_place flow/config.mk flow/eco.tcl flow/eco1_rounds.tcl flow/eco_hold.tcl scripts/eco_parasitics.tcl \
+	  scripts/eco_slew.tcl scripts/measure_common.tcl constraints/vcap_flow.sdc constraints/vcap_func.sdc
+
+eco1_final: eco1
+	$(STAGE) $(STAMPS)/eco1_final $(ECO1_RESULTS)/6_final.gds \
+	  "$(ECO1_ORFS) do-finish do-gds" \
+	  $(STAMPS)/eco1 flow/config.mk
+
+# the frozen table's exceptions, from the released and the ECO database; signoff/vcap_eco1_swept.toml
+# is the committed copy, which sign-off compares with this one ([[rebuilt]])
+ECO1_EXCEPT = $(ECO1)/vcap_eco1_swept.toml
+eco1_except:
+	START=$(RELEASE_RESULTS)/6_final.odb FINAL=$(ECO1_RESULTS)/6_final.odb \
+	  PATCH_REPORT=$(BUILD)/reports/asap7/vcap/eco1_patch/5_4_eco1_patch.rpt OUT=$(ECO1_EXCEPT) \
+	  $(OPENROAD) -no_init -exit scripts/eco1_frozen_except.tcl
 
 # checks on the placed design
 place_checks: global_place
@@ -119,10 +197,12 @@ early:
 	$(SIGNOFF) run signoff/vcap.toml --early $(EARLY_ODB)
 
 # the landing test: the function groups run beside the flow to global placement
-test:
+test: eco1_src
 	mkdir -p $(BUILD)
 	@$(SIGNOFF) run signoff/vcap.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_test \
 	  > $(BUILD)/signoff_test.log 2>&1 & function_job=$$!; \
+	$(SIGNOFF) run signoff/vcap_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_test_eco1 \
+	  > $(BUILD)/signoff_test_eco1.log 2>&1 & eco1_job=$$!; \
 	failed=0; \
 	$(MAKE) place_checks && \
 	$(MAKE) early EARLY_ODB=$(RESULTS)/3_3_place_gp.odb && \
@@ -130,15 +210,20 @@ test:
 	$(MAKE) scan_shift SCAN_SHIFT_ODB=$(RESULTS)/3_3_place_gp.odb && \
 	$(MAKE) scan_enable_proof SCAN_SHIFT_ODB=$(RESULTS)/3_3_place_gp.odb && \
 	$(MAKE) proof && \
-	$(MAKE) reset_probe || failed=1; \
+	$(MAKE) reset_probe && \
+	$(MAKE) reset_probe_eco1 && \
+	$(MAKE) reset_probe_eco1_selftest && \
+	$(MAKE) xcheck_eco1 || failed=1; \
 	wait $$function_job || failed=1; \
-	cat $(BUILD)/signoff_test.log; \
+	wait $$eco1_job || failed=1; \
+	cat $(BUILD)/signoff_test.log $(BUILD)/signoff_test_eco1.log; \
 	exit $$failed
 
 # the targets that sign-off does not measure, on the final database with its extracted parasitics
-MEASURE = $(BUILD)/measure
-FINAL_ODB = $(ECO_RESULTS)/6_final.odb
-FINAL_SPEF = $(ECO_RESULTS)/6_final.spef
+MEASURE ?= $(BUILD)/measure
+FINAL_ODB ?= $(ECO_RESULTS)/6_final.odb
+FINAL_SPEF ?= $(FINAL_ODB:.odb=.spef)
+MEASURE_NETLIST ?= $(RESULTS)/1_2_yosys.v
 measure:
 	mkdir -p $(MEASURE)
 	@failed=0; \
@@ -151,7 +236,7 @@ measure:
 	tail -10 $(MEASURE)/hold_share.log; \
 	ODB=$(FINAL_ODB) $(OPENROAD) -no_init -exit scripts/vt_share.tcl > $(MEASURE)/vt_share.log 2>&1 || failed=1; \
 	tail -6 $(MEASURE)/vt_share.log; \
-	NETLIST=$(RESULTS)/1_2_yosys.v $(OPENROAD) -no_init -exit scripts/cell_count.tcl > $(MEASURE)/cells_synth.log 2>&1 || failed=1; \
+	NETLIST=$(MEASURE_NETLIST) $(OPENROAD) -no_init -exit scripts/cell_count.tcl > $(MEASURE)/cells_synth.log 2>&1 || failed=1; \
 	tail -4 $(MEASURE)/cells_synth.log; \
 	ODB=$(RESULTS)/3_place.odb $(OPENROAD) -no_init -exit scripts/cell_count.tcl > $(MEASURE)/cells_place.log 2>&1 || failed=1; \
 	tail -4 $(MEASURE)/cells_place.log; \
@@ -161,8 +246,9 @@ measure:
 
 # shift through every scan chain of the final netlist, and the same on copies with one chain broken
 SCAN_SHIFT_ODB ?= $(FINAL_ODB)
+SCAN_SHIFT_BUILD ?= $(BUILD)/scan_shift
 scan_shift:
-	ODB=$(SCAN_SHIFT_ODB) BUILD=$(BUILD)/scan_shift FLOW_HOME=$(FLOW_HOME) SCAN_SHIFT_THREADS=4 scripts/scan_shift.sh
+	ODB=$(SCAN_SHIFT_ODB) BUILD=$(SCAN_SHIFT_BUILD) FLOW_HOME=$(FLOW_HOME) SCAN_SHIFT_THREADS=4 scripts/scan_shift.sh
 
 # the hold false path to the scan data pins in func: every SE is 0 there, and SE at 0 ignores SI
 scan_enable_proof:
@@ -175,22 +261,48 @@ scan_shift_selftest:
 	ODB=$(SCAN_SHIFT_ODB) BUILD=$(BUILD)/scan_shift_selftest FLOW_HOME=$(FLOW_HOME) SCAN_SHIFT_THREADS=4 \
 	  scripts/scan_shift/selftest.sh
 
-# every check runs even when an earlier one fails, and the target fails at the end with the list
+# every check runs even when an earlier one fails, and the target fails at the end with the list. The
+# release's sign-off run goes beside the ECO's flow, and each configuration gets every project script
+ECO1_CHECKS = FINAL_ODB=$(ECO1_RESULTS)/6_final.odb MEASURE=$(BUILD)/measure_eco1 MEASURE_NETLIST=$(ECO1_SYNTH) \
+  SCAN_SHIFT_BUILD=$(BUILD)/scan_shift_eco1
 signoff: final
 	@failed=""; \
-	$(SIGNOFF) run signoff/vcap.toml || failed="$$failed signoff"; \
+	$(SIGNOFF) run signoff/vcap.toml > $(BUILD)/signoff_release.log 2>&1 & release_job=$$!; \
+	$(MAKE) eco1_final || failed="$$failed eco1_final"; \
+	$(MAKE) eco1_except || failed="$$failed eco1_except"; \
+	wait $$release_job || failed="$$failed signoff"; \
+	tail -40 $(BUILD)/signoff_release.log; \
+	$(SIGNOFF) run signoff/vcap_eco1.toml || failed="$$failed signoff_eco1"; \
 	$(MAKE) check_targets EARLY_ODB=$(RESULTS)/3_place.odb || failed="$$failed check_targets"; \
 	for check in measure scan_shift scan_enable_proof xcheck reset_probe; do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	for check in measure scan_shift scan_enable_proof; do \
+	  $(MAKE) $$check $(ECO1_CHECKS) || failed="$$failed $$check(eco1)"; \
+	done; \
+	for check in xcheck_eco1 reset_probe_eco1 reset_probe_eco1_selftest; do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 
 # views for chip integration from the final database, each read back by the tool that takes it
-HANDOFF = $(BUILD)/handoff
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_RESULTS ?= $(ECO_RESULTS)
 handoff:
-	HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_OUT=$(HANDOFF) FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) HANDOFF_JOBS=2 \
+	HANDOFF_RESULTS=$(HANDOFF_RESULTS) HANDOFF_OUT=$(HANDOFF) FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) HANDOFF_JOBS=2 \
 	  scripts/handoff.sh
+
+# the views of release 1.3 from the ECO database; its abstract is compared with release 1.2's
+RELEASE_HANDOFF ?= $(BUILD)/handoff
+handoff_eco1:
+	$(MAKE) handoff HANDOFF_RESULTS=$(ECO1_RESULTS) HANDOFF=$(BUILD)/handoff_eco1
+	@if cmp -s $(RELEASE_HANDOFF)/views/vcap.lef $(BUILD)/handoff_eco1/views/vcap.lef; then \
+	  echo "handoff_eco1: the LEF equals release 1.2's"; \
+	else \
+	  diff $(RELEASE_HANDOFF)/views/vcap.lef $(BUILD)/handoff_eco1/views/vcap.lef | head -40; \
+	  echo "handoff_eco1: the LEF differs from release 1.2's"; exit 1; \
+	fi
 
 # the one surviving mutant (vcap_sram_link, read_bank enable) against the unit as built, at the
 # cycles in which its users sample the read data
@@ -205,9 +317,33 @@ model:
 xcheck:
 	scripts/xcheck.sh
 
+xcheck_eco1: eco1_src
+	XCHECK_SOURCE=$(ECO1_SRC) XCHECK_BUILD=$(abspath $(ECO1))/xcheck scripts/xcheck.sh
+
 # the reset handshake counts on the RTL, from a probe bound into vcap_clock_reset during test=resets
 reset_probe:
 	BUILD=$(BUILD)/reset_probe scripts/reset_probe.sh
+
+# the patched RTL with the patched handshake probe and the FIFO pointer probe
+reset_probe_eco1: eco1_src
+	BUILD=$(ECO1)/reset_probe DESIGN=eco/design.json PROBE=$(ECO1_SRC)/tb/vcap_reset_probe.sv \
+	  FIFO_PROBE=$(ECO1_SRC)/tb/vcap_fifo_probe.sv scripts/reset_probe.sh
+
+# the FIFO pointer probe fails on release 1.2's RTL: the read sides of the configuration FIFOs (core
+# and sink reset) and of u_read_staging (mem reset) see the write pointer move back, and
+# u_ingress_fifo's write side is reset with its read side open (vid reset)
+reset_probe_eco1_selftest: eco1_src
+	@log=$(ECO1)/reset_probe_release.log; mkdir -p $(ECO1); \
+	BUILD=$(ECO1)/reset_probe_release FIFO_PROBE=$(ECO1_SRC)/tb/vcap_fifo_probe.sv scripts/reset_probe.sh > $$log 2>&1; \
+	status=$$?; grep '^RESET PROBE F' $$log; \
+	if [ $$status = 0 ]; then echo "reset_probe_eco1_selftest: the probe passed release 1.2's RTL"; exit 1; fi; \
+	for fifo in u_config_request u_config_response u_read_staging; do \
+	  grep -q "^RESET PROBE FAIL .*$$fifo: write_gray_synced went from" $$log || \
+	    { echo "reset_probe_eco1_selftest: no read-side failure at $$fifo, see $$log"; exit 1; }; \
+	done; \
+	grep -q "^RESET PROBE FAIL .*u_ingress_fifo: a write reset took the write pointer" $$log || \
+	  { echo "reset_probe_eco1_selftest: no write reset with the read side open at u_ingress_fifo, see $$log"; exit 1; }; \
+	echo "reset_probe_eco1_selftest: PASS (the probe fails on release 1.2's RTL)"
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports $(STAMPS)

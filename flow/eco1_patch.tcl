@@ -1,0 +1,339 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+set start_time [clock seconds]
+set report [open $::env(REPORTS_DIR)/5_4_eco1_patch.rpt w]
+
+proc note {text} {
+  puts $text
+  puts $::report $text
+  flush $::report
+}
+
+# the released database with both corners' libraries
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(ECO1_START_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+source [file join [file dirname [info script]] eco_hold.tcl]
+
+proc pin_places {net} {
+  set places {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend places [list [$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation]]
+  }
+  return [lsort $places]
+}
+set places [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set places [$net getName] [pin_places $net]
+  }
+}
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [[$inst getMaster] getName]
+}
+
+# the patch list from scripts/eco1_netlist_diff.py
+set patch {}
+set stream [open $::env(ECO1_PATCH)]
+foreach line [split [read $stream] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lappend patch $line
+}
+close $stream
+
+remove_fillers
+# no new wire on M7, so that the released abstract stays valid
+set_global_routing_layer_adjustment M7 1.0
+global_route -start_incremental
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco1: instance $name is not in the database"
+  }
+  return $inst
+}
+
+proc pin_net {inst_name pin_name} {
+  set iterm [[find_inst $inst_name] findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    error "eco1: $inst_name has no pin $pin_name"
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block eco1_net_[incr ::net_count]]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc reference_net {kind args} {
+  switch $kind {
+    db - new {
+      return [pin_net {*}$args]
+    }
+    default {
+      error "eco1: reference $kind $args is not handled"
+    }
+  }
+}
+set net_count 0
+
+# new registers: scan flops of the same drive, clocked, enabled and chained like the release register
+# nearest to them by name, which follows them in the chain
+set added_registers {}
+foreach line $patch {
+  if {[lindex $line 0] ne "register"} continue
+  lassign $line kind name cell sibling_name
+  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$} $cell -> size vt]} {
+    error "eco1: no scan twin for $cell"
+  }
+  set flop [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$vt] $name]
+  set sibling [find_inst $sibling_name]
+  $flop setLocation {*}[$sibling getLocation]
+  $flop setPlacementStatus PLACED
+  foreach pin {CLK SE} {
+    [$flop findITerm $pin] connect [[$sibling findITerm $pin] getNet]
+  }
+  set chain [[$sibling findITerm SI] getNet]
+  [$flop findITerm SI] connect $chain
+  [$sibling findITerm SI] disconnect
+  [$sibling findITerm SI] connect [pin_net $name QN]
+  lappend added_registers $flop
+  note "register: $name SDFHx${size}_ASAP7_75t_$vt, scan and clock from $sibling_name"
+}
+
+# copied gates, then their inputs
+set added_cells {}
+foreach line $patch {
+  if {[lindex $line 0] ne "cell"} continue
+  lassign $line kind name cell
+  set master [$db findMaster $cell]
+  if {$master eq "NULL"} {
+    error "eco1: no master $cell"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  lappend added_cells $inst
+}
+foreach line $patch {
+  if {[lindex $line 0] ne "pin"} continue
+  set name [lindex $line 1]
+  set pin [lindex $line 2]
+  [[find_inst $name] findITerm $pin] connect [reference_net {*}[lrange $line 3 end]]
+}
+
+# register inputs move to the copied cones
+set released {}
+foreach line $patch {
+  if {[lindex $line 0] ne "endpoint"} continue
+  set name [lindex $line 1]
+  set iterm [[find_inst $name] findITerm [lindex $line 2]]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    $iterm disconnect
+    lappend released $old
+  }
+  $iterm connect [reference_net {*}[lrange $line 3 end]]
+}
+set endpoints [llength $released]
+
+# dead gates: a combinational cell whose outputs drive nothing goes, and so on up its cone
+proc loads {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+proc sequential {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {^(SDF|DFF|DLL|ICG|ASYNC)} [$master getName]]}]
+}
+set swept {}
+set queue $released
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {[catch {$net getName}] || [loads $net]} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [sequential $driver] || [$driver isDoNotTouch]} {
+    if {$driver ne "" && [sequential $driver]} {
+      note "unloaded register output: [[$driver getMaster] getName] [$driver getName]"
+    }
+    continue
+  }
+  set busy 0
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [loads [$iterm getNet]]} {
+      set busy 1
+    }
+  }
+  if {$busy} continue
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  set outputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend outputs [$iterm getNet]
+    }
+  }
+  lappend swept "[$driver getName] [[$driver getMaster] getName]"
+  odb::dbInst_destroy $driver
+  foreach output $outputs {
+    odb::dbNet_destroy $output
+  }
+  lappend queue {*}$inputs
+}
+foreach cell [lsort $swept] {
+  note "swept: $cell"
+}
+
+# new cells start at the centre of the start cells that they connect to
+proc neighbours_centre {inst placed {fanout 40}} {
+  set sx 0
+  set sy 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > $fanout} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour ne $inst && [dict exists $placed [$neighbour getName]]} {
+        lassign [$neighbour getLocation] x y
+        incr sx $x
+        incr sy $y
+        incr count
+      }
+    }
+  }
+  if {!$count} {
+    return ""
+  }
+  return [list [expr {$sx / $count}] [expr {$sy / $count}]]
+}
+set placed [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} {
+    dict set placed [$inst getName] 1
+  }
+}
+set waiting [concat $added_registers $added_cells]
+for {set pass 0} {[llength $waiting] && $pass < 20} {incr pass} {
+  set later {}
+  foreach inst $waiting {
+    set centre [neighbours_centre $inst $placed]
+    if {$centre eq "" && $pass >= 10} {
+      set centre [neighbours_centre $inst $placed 1000000]
+    }
+    if {$centre eq ""} {
+      lappend later $inst
+      continue
+    }
+    $inst setLocation {*}$centre
+    $inst setPlacementStatus PLACED
+    dict set placed [$inst getName] 1
+  }
+  set waiting $later
+}
+if {[llength $waiting]} {
+  error "eco1: [llength $waiting] new cells connect to no placed cell"
+}
+
+# only the new cells move
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} {
+    note "added: $name [[$inst getMaster] getName] [$inst getLocation]"
+  }
+}
+
+# nets whose pins changed, moved or are new
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $places $name] || [dict get $places $name] ne [pin_places $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      if {[on_layers [wire_shapes $wire] {M7}]} {
+        note "rerouted with M7 wiring: $name"
+      }
+      odb::dbWire_destroy $wire
+    }
+    lappend rerouted $net
+    note "rerouted: $name"
+  }
+}
+global_route -end_incremental
+
+set held [hold_layers $block {M7}]
+note "held as special wiring: [llength $held] nets with M7 shapes"
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco1_patch_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+release_layers $held
+
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [repair_antennas]} {
+  set held [hold_layers $block {M7}]
+  detailed_route {*}$route_args
+  release_layers $held
+  incr antenna_rounds
+}
+set antenna_violations [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco1_patch_antennas.log]
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+set drc_markers 0
+if {[file exists $::env(REPORTS_DIR)/5_4_eco1_patch_drc.rpt]} {
+  set drc_markers [regexp -all -line {^violation type} [exec cat $::env(REPORTS_DIR)/5_4_eco1_patch_drc.rpt]]
+}
+set unrouted 0
+foreach net [$block getNets] {
+  set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && $terms > 1} {
+    incr unrouted
+  }
+}
+note [format "patch: %d endpoints, %d registers and %d gates added, %d gates swept, %d nets rerouted" \
+  $endpoints [llength $added_registers] [llength $added_cells] [llength $swept] [llength $rerouted]]
+note "drc markers $drc_markers, antenna violations $antenna_violations, nets without wires $unrouted"
+regexp {VmHWM:\s+(\d+)} [exec cat /proc/[pid]/status] -> peak
+note [format "run time %.1f min, peak memory %.1f GB" [expr {([clock seconds] - $start_time) / 60.0}] \
+  [expr {$peak / 1048576.0}]]
+close $report
+write_db $::env(RESULTS_DIR)/5_route.odb
+if {$drc_markers || $antenna_violations || $unrouted} {
+  error "eco1: the patched database is not clean"
+}
