@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 STAGE = STAGE_SETTINGS="$(DONT_USE) $(VERILOG_FILES)" scripts/stage.sh
 
 .PHONY: all synth outline floorplan global_place place cts global_route route eco final eco1_src eco1_synth \
-  eco1_diff eco1_place eco1 eco1_final eco1_except early place_checks check_targets \
+  eco1_diff eco1_place eco1 eco1_final eco1_except eco1_bench_release early place_checks check_targets \
   test signoff measure scan_shift scan_shift_selftest scan_enable_proof scan_enable_proof_selftest handoff handoff_eco1 proof model xcheck \
   reset_probe xcheck_eco1 reset_probe_eco1 reset_probe_eco1_selftest clean
 
@@ -262,28 +262,33 @@ scan_shift_selftest:
 	  scripts/scan_shift/selftest.sh
 
 # every check runs even when an earlier one fails, and the target fails at the end with the list. The
-# release's sign-off run goes beside the ECO's flow, and each configuration gets every project script
+# release's sign-off run and its project scripts go beside the ECO's flow, and each configuration gets
+# every project script
 ECO1_CHECKS = FINAL_ODB=$(ECO1_RESULTS)/6_final.odb MEASURE=$(BUILD)/measure_eco1 MEASURE_NETLIST=$(ECO1_SYNTH) \
   SCAN_SHIFT_BUILD=$(BUILD)/scan_shift_eco1
+RELEASE_FAILED = $(BUILD)/signoff_release.failed
 signoff: final
-	@failed=""; \
-	$(SIGNOFF) run signoff/vcap.toml > $(BUILD)/signoff_release.log 2>&1 & release_job=$$!; \
+	@rm -f $(RELEASE_FAILED); touch $(RELEASE_FAILED); \
+	{ $(SIGNOFF) run signoff/vcap.toml > $(BUILD)/signoff_release.log 2>&1 || echo signoff >> $(RELEASE_FAILED); \
+	  $(MAKE) check_targets EARLY_ODB=$(RESULTS)/3_place.odb || echo check_targets >> $(RELEASE_FAILED); \
+	  for check in measure scan_shift scan_enable_proof xcheck reset_probe; do \
+	    $(MAKE) $$check || echo $$check >> $(RELEASE_FAILED); \
+	  done; } > $(BUILD)/signoff_release_checks.log 2>&1 & release_job=$$!; \
+	failed=""; \
 	$(MAKE) eco1_final || failed="$$failed eco1_final"; \
 	$(MAKE) eco1_except || failed="$$failed eco1_except"; \
-	wait $$release_job || failed="$$failed signoff"; \
-	tail -40 $(BUILD)/signoff_release.log; \
 	$(SIGNOFF) run signoff/vcap_eco1.toml || failed="$$failed signoff_eco1"; \
-	$(MAKE) check_targets EARLY_ODB=$(RESULTS)/3_place.odb || failed="$$failed check_targets"; \
-	for check in measure scan_shift scan_enable_proof xcheck reset_probe; do \
-	  $(MAKE) $$check || failed="$$failed $$check"; \
-	done; \
 	for check in measure scan_shift scan_enable_proof; do \
 	  $(MAKE) $$check $(ECO1_CHECKS) || failed="$$failed $$check(eco1)"; \
 	done; \
 	for check in xcheck_eco1 reset_probe_eco1 reset_probe_eco1_selftest; do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	wait $$release_job; \
+	tail -40 $(BUILD)/signoff_release.log; \
+	cat $(BUILD)/signoff_release_checks.log; \
+	failed="$$failed $$(tr '\n' ' ' < $(RELEASE_FAILED))"; failed=$$(echo $$failed); \
+	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 
 # views for chip integration from the final database, each read back by the tool that takes it
@@ -328,6 +333,31 @@ reset_probe:
 reset_probe_eco1: eco1_src
 	BUILD=$(ECO1)/reset_probe DESIGN=eco/design.json PROBE=$(ECO1_SRC)/tb/vcap_reset_probe.sv \
 	  FIFO_PROBE=$(ECO1_SRC)/tb/vcap_fifo_probe.sv scripts/reset_probe.sh
+
+# the phases of the reset run that ECO 1 added, each alone, with release 1.2's RTL and the patched bench;
+# on release 1.2 the first five fail (the last passes there too) and the target lists their lines
+ECO1_PHASES = "core reset during a write" "core reset after a CTRL header" "core reset with CTRL data buffered" \
+  "core reset during a sink read" "core reset during a held sink read" "core reset during a core read"
+eco1_bench_release: eco1_src
+	@mkdir -p $(ECO1)/bench_release; \
+	python3 -c 'import json, sys; d = json.load(open("eco/design.json")); \
+	  d["files"] = [f.replace("$(ECO1_SRC)/rtl/", "rtl/") for f in d["files"]]; \
+	  json.dump(d, open(sys.argv[1], "w"), indent=1)' $(ECO1)/bench_release/design.json; \
+	BUILD=$(ECO1)/bench_release DESIGN=$(ECO1)/bench_release/design.json scripts/reset_probe.sh \
+	  > $(ECO1)/bench_release/reset_probe.log 2>&1; \
+	test -x $(ECO1)/bench_release/obj/bench || { echo "eco1_bench_release: no bench built, see $(ECO1)/bench_release"; exit 1; }; \
+	period=$$(python3 -c 'import json; print([c["period_ns"] for c in json.load(open("eco/design.json"))["clocks"] if c["port"] == "core_clk"][0])'); \
+	failed=0; \
+	for phase in $(ECO1_PHASES); do \
+	  timeout 300 $(ECO1)/bench_release/obj/bench +verilator+seed+1 +test=resets +period_ns=$$period "+phase=$$phase" \
+	    > "$(ECO1)/bench_release/$$phase.log" 2>&1; \
+	  if grep -q '^BENCH FAIL' "$(ECO1)/bench_release/$$phase.log"; then verdict=fails; failed=$$((failed + 1)); \
+	  elif grep -q '^BENCH PASS' "$(ECO1)/bench_release/$$phase.log"; then verdict=passes; \
+	  else verdict="ends without a verdict"; failed=99; fi; \
+	  echo "release 1.2, phase \"$$phase\": $$verdict"; \
+	  grep '^BENCH FAIL' "$(ECO1)/bench_release/$$phase.log" | head -3; \
+	done; \
+	[ $$failed = 5 ] || { echo "eco1_bench_release: expected five failing phases on release 1.2"; exit 1; }
 
 # the FIFO pointer probe fails on release 1.2's RTL: the read sides of the configuration FIFOs (core
 # and sink reset) and of u_read_staging (mem reset) see the write pointer move back, and
