@@ -106,14 +106,14 @@ final: eco
 # ECO 1: a functional fix of the released database. eco/vcap_eco1.patch is applied to a copy of rtl/
 # and tb/, the patched RTL is synthesized with the release's script, the registers whose next state
 # changed are found by comparing the two netlists, and their cones are copied into a copy of the
-# released database, then placed, routed and repaired with M7 held
+# released database, then placed, routed and repaired with no new wire on M7
 ECO1 = build/eco1
 ECO1_SRC = $(ECO1)/src
 ECO1_FLOW = $(ECO1)/flow
 ECO1_SYNTH = $(ECO1_FLOW)/results/asap7/vcap/base/1_2_yosys.v
 ECO1_PATCH_RESULTS = $(BUILD)/results/asap7/vcap/eco1_patch
 ECO1_RESULTS = $(BUILD)/results/asap7/vcap/eco1
-ECO1_ORFS = $(ORFS) FLOW_VARIANT=eco1 ECO_HOLD_LAYERS=M7
+ECO1_ORFS = $(ORFS) FLOW_VARIANT=eco1 ECO_KEEP_LAYERS=M7
 # the released database that the ECO starts from
 RELEASE_RESULTS ?= $(ECO_RESULTS)
 RELEASE_STAMP ?= $(STAMPS)/final
@@ -154,12 +154,12 @@ eco1_place: eco1_diff
 	  "mkdir -p $(ECO1_PATCH_RESULTS) && $(ORFS) FLOW_VARIANT=eco1_patch \
 	     ECO1_START_ODB=$(abspath $(RELEASE_RESULTS))/6_final.odb ECO1_PATCH=$(abspath $(ECO1))/patch/patch.txt \
 	     run RUN_SCRIPT=$(CURDIR)/flow/eco1_patch.tcl RUN_LOG_NAME_STEM=5_4_eco1_patch" \
-	  $(STAMPS)/eco1_diff flow/config.mk flow/eco1_patch.tcl flow/eco_hold.tcl
+	  $(STAMPS)/eco1_diff flow/config.mk flow/eco1_patch.tcl flow/wire_shapes.tcl
 
 eco1: eco1_place
 	$(STAGE) $(STAMPS)/eco1 $(ECO1_RESULTS)/5_route.odb \
 	  "$(call ECO_ROUNDS,$(ECO1_RESULTS),$(ECO1_ORFS),$(ECO1_PATCH_RESULTS),$(ECO1_SYNTH),flow/eco1_rounds.tcl)" \
-	  $(STAMPS)/eco1_place flow/config.mk flow/eco.tcl flow/eco1_rounds.tcl flow/eco_hold.tcl scripts/eco_parasitics.tcl \
+	  $(STAMPS)/eco1_place flow/config.mk flow/eco.tcl flow/eco1_rounds.tcl scripts/eco_parasitics.tcl \
 	  scripts/eco_slew.tcl scripts/measure_common.tcl constraints/vcap_flow.sdc constraints/vcap_func.sdc
 
 eco1_final: eco1

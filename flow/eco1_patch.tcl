@@ -15,7 +15,7 @@ log_cmd read_db $::env(ECO1_START_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
-source [file join [file dirname [info script]] eco_hold.tcl]
+source [file join [file dirname [info script]] wire_shapes.tcl]
 
 proc pin_places {net} {
   set places {}
@@ -296,17 +296,35 @@ foreach net [$block getNets] {
 }
 global_route -end_incremental
 
-set held [hold_layers $block {M7}]
-note "held as special wiring: [llength $held] nets with M7 shapes"
+# the router can stop on a pin without access point (DRT-1231) on a net that was not touched; that
+# net's wires are removed too and the router runs again
+proc find_pin_net {inst_name term_name} {
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [find_inst [string map {\\ ""} $inst_name]]
+  }
+  return [[$inst findITerm $term_name] getNet]
+}
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco1_patch_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-release_layers $held
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} break
+  set pins [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $route_log]
+  if {$message ne "DRT-1231" || $pins eq "" || $attempt == 4} {
+    write_db $::env(RESULTS_DIR)/5_4_eco1_patch-failed.odb
+    error "detailed_route: $message"
+  }
+  foreach {line inst_name term_name} $pins {
+    set net [find_pin_net $inst_name $term_name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    note "rerouted after DRT-1231: [$net getName]"
+  }
+}
 
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [repair_antennas]} {
-  set held [hold_layers $block {M7}]
   detailed_route {*}$route_args
-  release_layers $held
   incr antenna_rounds
 }
 set antenna_violations [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco1_patch_antennas.log]
