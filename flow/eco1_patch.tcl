@@ -203,6 +203,25 @@ foreach cell [lsort $swept] {
   note "swept: $cell"
 }
 
+# registers that the release's synthesis had merged under another name take the patched name, through
+# a temporary one, so that two renames can swap names
+set renamed {}
+foreach line $patch {
+  if {[lindex $line 0] ne "rename"} continue
+  lassign $line kind old new
+  set inst [find_inst $old]
+  $inst rename eco1_rename_[llength $renamed]
+  lappend renamed [list $inst $old $new]
+}
+foreach item $renamed {
+  lassign $item inst old new
+  if {[$block findInst $new] ne "NULL"} {
+    error "eco1: cannot rename $old to $new, which is taken"
+  }
+  $inst rename $new
+  note "renamed: $old to $new"
+}
+
 # new cells start at the centre of the start cells that they connect to
 proc neighbours_centre {inst placed {fanout 40}} {
   set sx 0

@@ -313,9 +313,9 @@ def main():
         for pin, ref in connections:
             lines.append(["pin", name, pin] + ref)
     with open(patch_path, "w") as stream:
-        for key in sorted(mapping):
-            stream.write(f"# {patched_registers[key]} is the release's {release_registers[mapping[key]]}\n")
-        for line in lines + endpoint_lines:
+        # registers that synthesis merged under another name in the release take the patched name
+        renames = [["rename", database_register(key), db_name(patched_registers[key])] for key in sorted(mapping)]
+        for line in lines + endpoint_lines + renames:
             stream.write(" ".join("{" + str(item) + "}" if any(c in str(item) for c in "[]$ \\") else str(item)
                                   for item in line) + "\n")
     kinds = Counter(function_of(master) for _, master, _ in order)
