@@ -6,11 +6,18 @@ The plan was reviewed against the requirements alone and fixed before design wor
 changed reset and packet rules were reviewed again in the same way (R2-1 to R2-5). A third review
 read the requirements and the specification as built (R3-1 to R3-5), and the routed runs r13 and
 r15 were reviewed against sign-off (L-1 to L-11). Probes of the configuration path and sign-off's
-exceptions note gave P-1 to P-3, and the run records of release 1.1 gave L-12 to L-15, and those of the rework after it L-16. Every finding but P-3, a request for a proof, was shown with a
-failing case.
+exceptions note gave P-1 to P-3, the run records of release 1.1 gave L-12 to L-15, and those of
+the rework after it L-16. The review of ECO 1, the change for release 1.3, gave E-1 to E-5. Every
+finding but P-3, a request for a proof, was shown with a failing case.
 The fix column gives the design as it now stands, and the last column names the testbench run
 (by its ``+test=`` name), script or run record that covers it. The four reset runs and the drops
 and pool runs named in the older rows are now the merged runs test=resets and test=drops_pool.
+
+Release 1.3 adds five phases to the reset run: "core reset after a CTRL header", "core reset with
+CTRL data buffered", "core reset during a sink read", "core reset during a held sink read" and
+"core reset during a core read". On the RTL of release 1.2 the first four fail. The fifth passes
+there too, because release 1.2 already answers a pending core read with an error response and
+holds the sink side of the response FIFO during a core close.
 
 =====  ================================  ========  ==========================  =========================
 ID     Failing case                      Severity  Fix                         Covered by
@@ -275,27 +282,77 @@ L-16   Sign-off found 9 load pins of     medium    After each ECO round every  r
                                                    net's far half of loads
                                                    behind a buffer at their
                                                    centre.
-P-1    Core write words still in the     medium    None in this release. The   bench run test=resets,
-       cfg_rx receive buffer when                  interface specification     phase "core reset during
-       ``core_closing_in_sink`` rises              states which words are      a write"
-       are written after the core                  lost and which are kept,
-       reset. A CTRL[0] = 1 kept that              and the host writes CTRL
-       way enables capture, and the                again after a core reset.
-       pool writes that follow are
+P-1    Core write words still in the     medium    Closed in release 1.3       bench run test=resets,
+       cfg_rx receive buffer when                  (E-2, E-3). Core write      phases "core reset during
+       ``core_closing_in_sink`` rises              words met while the core    a write", "core reset
+       are written after the core                  closes are dropped, and     after a CTRL header" and
+       reset. A CTRL[0] = 1 kept that              the sink acknowledges the   "core reset with CTRL
+       way enables capture, and the                close only when no word     data buffered"
+       pool writes that follow are                 can still reach the core.
        refused.
-P-2    During a core close the sink      low       None in this release. The   RTL probe only; no port
-       side of ``u_config_request`` is             replayed writes reach core  effect seen
-       reset while its core side stays             registers and tables that
-       open, so the core sees the                  the core reset clears or
-       write pointer fall to 0, with               that must be written again
-       several Gray bits changing at               after it. The other
-       once, and replays up to seven               crossings into the core
-       old requests before                         also reset their read side
-       ``core_rst``.                               on ``core_closing``.
+P-2    During a core close the sink      low       Closed in release 1.3. The  make reset_probe_eco1
+       side of ``u_config_request`` is             core side of                (FIFO pointer probe) and
+       reset while its core side stays             ``u_config_request`` is     make
+       open, so the core sees the write            also held on                reset_probe_eco1_selftest,
+       pointer fall to 0, with several             ``core_closing``, so it is  whose probe fails here on
+       Gray bits changing at once, and             empty before the sink side  release 1.2
+       replays up to seven old requests            is reset.
+       before ``core_rst``.
 P-3    The hold false path to the scan   low       ``scripts/scan_enable_      make scan_enable_proof
        data pins in ``func`` is an                 proof.tcl`` shows every SE  and its selftest
        exception inside one clock                  at 0 under the case
        without a proof.                            analysis and each scan
                                                    flop's next state free of
                                                    SI while SE is 0.
+E-1    The first plan of ECO 1 also      high      Every FIFO closes in one    bench run test=resets,
+       held the core write side of                 order, with its read side   phase "core reset during
+       ``u_config_response`` on                    held no later than its      a core read", and make
+       ``core_closing``. Its write                 write side is reset. The    reset_probe_eco1
+       pointer then returns to 0 about             core side of
+       four sink cycles before the sink            ``u_config_response``
+       read side closes. The sink sees             keeps its release 1.2
+       five phantom entries, and a host            reset.
+       read of CTRL gets a stale
+       storage word as its last data
+       word with no error response
+       (about 92% of clock phases).
+E-2    A host reads 21 sink registers    high      The sink acknowledges a     bench run test=resets,
+       and then writes CTRL = 1, and               core close only once the    phases "core reset during
+       both words of the write wait in             receive buffer is empty     a sink read" and "core
+       the receive buffer behind the               and the parser is in no     reset during a held sink
+       read. A 5 ns core_rst_n pulse               core write and no read.     read", and the
+       keeps ``core_closing_in_sink``                                          acknowledge check of make
+       high for only about six sink                                            reset_probe_eco1
+       cycles, all inside the read, so
+       the parser never meets the CTRL
+       word while the flag is high and
+       writes it after the reset. A
+       read held by cfg_tx_rdy does the
+       same.
+E-3    A core write header is taken in   medium    The rule follows the        bench run test=resets,
+       the last cycle before cfg_rx_rdy            parser state. A parser in   phase "core reset after a
+       falls, and its data word is                 a core write while the      CTRL header"
+       still at the host. No word is in            core closes moves to its
+       the buffer, so a rule on                    skip state, which drops
+       buffered words drops nothing,               words up to the next sop.
+       and the data word is written
+       after the reset (CTRL = 1).
+E-4    The first planned probe, in       medium    The probe checks read       make reset_probe_eco1 and
+       which no side may see the other             sides only. The sink read   make
+       side's pointer return to 0 while            side of                     reset_probe_eco1_selftest
+       it is open, fails on any RTL,               ``u_config_response`` is
+       because whichever side closes               held on ``sink_closing``,
+       later always sees the other's               and ``u_ingress_fifo`` and
+       pointer return to 0.                        ``u_read_staging`` are
+                                                   brought to the same order.
+E-5    The planned frozen table rejects  medium    The swept gates are listed  signoff run
+       the ECO's own steps. Sweeping               under the frozen table's    signoff/vcap_eco1.toml
+       dead gates removes start cells,             exceptions with their       (frozen check with M7
+       which the placement item counts.            reason. M7 gets no global   among its layers), and
+       The new ``core_closing`` branch             routing capacity, so no     the LEF of the ECO
+       starts beside the core_clk trunk            changed net is routed on    database compared with
+       on M6 and M7, and incremental               it. Holding M7's nets as    release 1.2's (run r30,
+       routing moves neighbouring trunk            special wiring was tried    not yet run)
+       wires even when they are fixed.             and left violations that
+                                                   the router did not clear.
 =====  ================================  ========  ==========================  =========================

@@ -217,8 +217,9 @@ clock but its own and ``core_clk``.
 ==========  ==========================================  ========================================
 Reset       Edges after the closing flag rises          Tested
 ==========  ==========================================  ========================================
-core_rst_n  5 of vid_clk, 5 of sink_clk, 7 of mem_clk   With vid_clk, mem_clk and sink_clk
-            with the AXI4 master idle                   stopped after these edges
+core_rst_n  5 of vid_clk, 5 of sink_clk with the sink   With vid_clk, mem_clk and sink_clk
+            quiet, 7 of mem_clk with the AXI4 master    stopped after these edges
+            idle
 mem_rst_n   6 of core_clk                               With core_clk stopped after these edges
 sink_rst_n  6 of core_clk                               With core_clk stopped after these edges
 vid_rst_n   6 of core_clk                               With core_clk stopped after these edges
@@ -228,10 +229,13 @@ The counts are the minimums measured in the reset run of the testbench (test=res
 shows the end of a vid reset, so ``make reset_probe`` checks it on the RTL during that run, with a
 probe bound into the clock and reset unit. The probe checks that ``vid_rst`` is set and that
 ``vid_closing`` falls on ``vid_clk`` alone, and the testbench captures a frame once ``core_clk``
-runs again.
+runs again. ``make reset_probe_eco1`` runs the same probe on the RTL of release 1.3, where it
+also checks the sink's acknowledge of a core reset on every ``sink_clk`` edge.
 With a burst outstanding, ``mem_clk`` must run until the AXI4 master is quiet, that is until all
 issued bursts have been answered, and for 2 edges more, because the mem domain acknowledges a
-core reset only once the master is quiet. A neighbour clock that is absent holds a core reset
+core reset only once the master is quiet. In the same way ``sink_clk`` must run until the sink is
+quiet, that is until its receive buffer is empty and its request parser is in no core write and
+no read (section Core reset and cfg_tx_rdy). A neighbour clock that is absent holds a core reset
 at that point until it has given its edges.
 
 After a core reset, each neighbour reopens its side facing the core on the 4th edge of its
@@ -241,6 +245,56 @@ because an acknowledge left high from the earlier reset would otherwise be taken
 one. The same probe checks both counts after every core reset of the reset run, on
 ``core_closing_in_vid``, ``core_closing_in_mem``, ``core_closing_in_sink`` and the three
 acknowledges.
+
+Edges through a core reset
+--------------------------
+
+The probe of ``make reset_probe_eco1`` counts the edges of every clock through each core reset
+of the reset run on release 1.3. In most core resets the core waits for its minimum of 64
+cycles, and the sink acknowledge rises on the first ``sink_clk`` edge after
+``core_closing_in_sink``.
+
+====================================  ========  ========  ==========  ========
+Interval                              core_clk  vid_clk   mem_clk     sink_clk
+====================================  ========  ========  ==========  ========
+core_closing rises to core_rst        65        16        54 to 55    5 to 6
+core_rst, in a start-up reset         190       47 to 48  159 to 161  16
+core_rst ends to core_closing falls   1         0 to 1    0 to 1      0 to 1
+====================================  ========  ========  ==========  ========
+
+``core_rst`` lasts while the pin is held and for at least two ``core_clk`` cycles, so a pin pulse
+of 5 or 20 ns gives 2 ``core_clk`` edges in ``core_rst``. A core reset that the sink or mem
+holds takes longer to reach ``core_rst``:
+
+=================================================  ========  ========  ========  ========
+Core reset, from core_closing to core_rst          core_clk  vid_clk   mem_clk   sink_clk
+=================================================  ========  ========  ========  ========
+Sink dropping core write words or sending the      72 to 95  18 to 24  61 to 79  6 to 8
+error header of a core read
+Sink answering a read of 21 sink registers         298       75        251       25
+The same read with cfg_tx_rdy low for 60 cycles    903       226       760       76
+mem waiting for the AXI4 master to be quiet        2549      637       2146      214
+=================================================  ========  ========  ========  ========
+
+Where the sink drops core write words or sends an error header, its acknowledge rises on the
+2nd to 4th ``sink_clk`` edge after ``core_closing_in_sink``. In the longest of these, a reset
+during a core write, it rises 77.1 ns after ``core_closing``, and the core waits 30 ``core_clk``
+edges beyond its minimum. In the two sink register reads it rises on the 21st and the 72nd edge.
+On the RTL of release 1.2 the sink acknowledged on the first edge in every core reset.
+
+Core reset and cfg_tx_rdy
+-------------------------
+
+In release 1.3 the sink acknowledges a core reset only once no configuration word taken before
+it can still reach the core (interface specification, section Configuration during a core
+reset). A read of sink registers whose response is being sent holds the acknowledge until its
+last word has been taken on ``cfg_tx``, so a core reset depends on ``cfg_tx_rdy``, and a host that
+holds ``cfg_tx_rdy`` low holds the core reset. The wait covers the read in progress and the
+reads whose headers are already in the receive buffer of four words. Each read is at most 4,095
+data words plus its header, so at most 5 x 4,096 = 20,480 ``cfg_tx`` words must be accepted by
+the host before the core can enter reset, about 205 us at one word per ``sink_clk`` cycle. A
+read that reaches a core register is cut to its error header at once, so only reads of sink
+registers take that long. A core reset of release 1.2 did not depend on ``cfg_tx_rdy``.
 
 Scan and test
 =============
@@ -258,7 +312,11 @@ test_clk        Shift and capture clock, 100 MHz
 
 All flops except the reset synchronizers are scan flops, 15,363 on run r15 and 15,364 on r21. The
 chains follow placement, so their contents can change from one run to the next and the patterns
-are generated from the release netlist. The lengths on r15, traced from each ``scan_out``:
+are generated from the release netlist. Release 1.3 is made as an ECO on the routed database of
+release 1.2 and has 10 more flops, the open-handshake registers of FIFO sides whose resets now
+differ (Urtica-VCAP specification, section Scan and test). They were added as scan flops in the
+chains of their neighbours, so some chains of release 1.3 are longer than those below, by up to
+five flops. ``make scan_shift`` on the ECO database traces their lengths. The lengths on r15, traced from each ``scan_out``:
 
 =========  =================  ==============================================
 Chains     Flops per chain    Clock trees

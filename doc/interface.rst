@@ -476,78 +476,136 @@ Configuration during capture and replay
 Two-clock FIFOs
 ---------------
 
-Each side of a two-clock FIFO is held empty, with zero pointers, while its own domain is in
-reset and while the other domain is closing, and neither side passes data until both sides are
-open. The one exception is the mem side of the write staging buffer, which is held only from
-the mem domain's acknowledge of a core reset (``core_closed_in_mem``), so that the master can
-finish the bursts already issued while the core closes. The two configuration FIFOs sit inside
-``u_config``.
+Each side of a two-clock FIFO is held empty, with zero pointers, while its reset is high, and
+neither side passes data until both sides are open. In every reset the read side of a FIFO is
+held empty no later than its write side is reset, so an open read side never sees the write
+pointer move back. A write side that sees the read pointer move back only takes the FIFO for
+fuller than it is, which is safe. With the writer in domain W and the reader in domain R, the
+write side is reset by ``W_rst`` and ``R_closing_in_W``, and the read side by ``R_rst``,
+``R_closing`` and ``W_closing_in_R``. The one exception is the mem side of the write staging
+buffer, which is held only from the mem domain's acknowledge of a core reset
+(``core_closed_in_mem``), so that the master can finish the bursts already issued while the core
+closes. The core resets its side only after it has seen that acknowledge, so the order still
+holds. The two configuration FIFOs sit inside ``u_config``.
 
-+---------------------+-------------+-----------------------------+-----------------------------+
-| FIFO                | Direction   | Reset of the write side     | Reset of the read side      |
-+=====================+=============+=============================+=============================+
-| u_ingress_fifo      | vid to core | vid reset. The core empties | core reset. The ingress     |
-|                     |             | its side and drops the      | writes nothing, and every   |
-|                     |             | frame in capture.           | frame in capture is lost.   |
-+---------------------+-------------+-----------------------------+-----------------------------+
-| u_write_staging,    | core to mem | core reset. The master      | mem reset. The core holds   |
-| u_write_descriptors |             | first finishes every issued | its side at zero and drops  |
-|                     |             | burst, then both sides are  | every frame that is not     |
-|                     |             | cleared. Words without an   | complete.                   |
-|                     |             | issued address are lost     |                             |
-|                     |             | with their frame.           |                             |
-+---------------------+-------------+-----------------------------+-----------------------------+
-| u_read_descriptors  | core to mem | core reset. Reads already   | mem reset. The reader       |
-|                     |             | issued are finished and     | aborts the frame being      |
-|                     |             | their beats discarded, then | read.                       |
-|                     |             | both sides are cleared.     |                             |
-+---------------------+-------------+-----------------------------+-----------------------------+
-| u_read_staging      | mem to core | mem reset. The core side is | core reset. The master      |
-|                     |             | emptied, the decoder stops  | discards the R beats of     |
-|                     |             | and the raster counts an    | issued reads, then both     |
-|                     |             | underrun.                   | sides are cleared.          |
-+---------------------+-------------+-----------------------------+-----------------------------+
-| u_sink_fifo         | core to     | core reset. The raster sees | sink reset. The core holds  |
-|                     | sink        | no frame information and    | its side at zero and the    |
-|                     |             | sends black frames.         | reader aborts the output    |
-|                     |             |                             | frame.                      |
-+---------------------+-------------+-----------------------------+-----------------------------+
-| u_config_request    | sink to     | sink reset. Both sides are  | core reset. cfg_rx_rdy      |
-|                     | core        | emptied and the request in  | stays low. Core write words |
-|                     |             | progress is lost.           | already passed to the FIFO  |
-|                     |             |                             | are lost, and those still   |
-|                     |             |                             | in the receive buffer are   |
-|                     |             |                             | written after the reset     |
-|                     |             |                             | (section Configuration      |
-|                     |             |                             | during a core reset).       |
-+---------------------+-------------+-----------------------------+-----------------------------+
-| u_config_response   | core to     | core reset. Pending core    | sink reset. Both sides are  |
-|                     | sink        | reads are answered with an  | emptied and pending         |
-|                     |             | error response.             | responses are lost.         |
-+---------------------+-------------+-----------------------------+-----------------------------+
+===================  ============  ==============================  ==============================
+FIFO                 Direction     Write side reset by             Read side reset by
+===================  ============  ==============================  ==============================
+u_ingress_fifo       vid to core   vid_rst, core_closing_in_vid    core_rst, core_closing,
+                                                                   vid_closing_in_core
+u_write_staging      core to mem   core_rst, mem_closing_in_core   mem_rst, mem_closing,
+                                                                   core_closed_in_mem
+u_write_descriptors  core to mem   core_rst, mem_closing_in_core   mem_rst, mem_closing,
+                                                                   core_closing_in_mem
+u_read_descriptors   core to mem   core_rst, mem_closing_in_core   mem_rst, mem_closing,
+                                                                   core_closing_in_mem
+u_read_staging       mem to core   mem_rst, core_closing_in_mem    core_rst, core_closing,
+                                                                   mem_closing_in_core
+u_sink_fifo          core to sink  core_rst, sink_closing_in_core  sink_rst, sink_closing,
+                                                                   core_closing_in_sink
+u_config_request     sink to core  sink_rst, core_closing_in_sink  core_rst, core_closing,
+                                                                   sink_closing_in_core
+u_config_response    core to sink  core_rst, sink_closing_in_core  sink_rst, sink_closing,
+                                                                   core_closing_in_sink
+===================  ============  ==============================  ==============================
+
+The outcome at each FIFO of a reset of the writing and of the reading domain is:
+
++---------------------+-------------------------------------+-------------------------------------+
+| FIFO                | Reset of the writing domain         | Reset of the reading domain         |
++=====================+=====================================+=====================================+
+| u_ingress_fifo      | vid reset. The core empties its     | core reset. The ingress writes      |
+|                     | side and drops the frame in         | nothing, and every frame in capture |
+|                     | capture.                            | is lost.                            |
++---------------------+-------------------------------------+-------------------------------------+
+| u_write_staging,    | core reset. The master first        | mem reset. The core holds its side  |
+| u_write_descriptors | finishes every issued burst, then   | at zero and drops every frame that  |
+|                     | both sides are cleared. Words       | is not complete.                    |
+|                     | without an issued address are lost  |                                     |
+|                     | with their frame.                   |                                     |
++---------------------+-------------------------------------+-------------------------------------+
+| u_read_descriptors  | core reset. Reads already issued    | mem reset. The reader aborts the    |
+|                     | are finished and their beats        | frame being read.                   |
+|                     | discarded, then both sides are      |                                     |
+|                     | cleared.                            |                                     |
++---------------------+-------------------------------------+-------------------------------------+
+| u_read_staging      | mem reset. The core side is         | core reset. The master discards the |
+|                     | emptied, the decoder stops and the  | R beats of issued reads, then both  |
+|                     | raster counts an underrun.          | sides are cleared.                  |
++---------------------+-------------------------------------+-------------------------------------+
+| u_sink_fifo         | core reset. The raster sees no      | sink reset. The core holds its side |
+|                     | frame information and sends black   | at zero and the reader aborts the   |
+|                     | frames.                             | output frame.                       |
++---------------------+-------------------------------------+-------------------------------------+
+| u_config_request    | sink reset. Both sides are emptied  | core reset. cfg_rx_rdy stays low.   |
+|                     | and the request in progress is      | Core write words not yet written    |
+|                     | lost.                               | are dropped, and none reaches the   |
+|                     |                                     | core after the reset (section       |
+|                     |                                     | Configuration during a core reset). |
++---------------------+-------------------------------------+-------------------------------------+
+| u_config_response   | core reset. Pending core reads are  | sink reset. Both sides are emptied  |
+|                     | answered with an error response.    | and pending responses are lost.     |
++---------------------+-------------------------------------+-------------------------------------+
 
 Configuration during a core reset
 ---------------------------------
 
-A core reset clears neither the receive buffer nor the request parser, and headers and sink
-register words still leave the buffer while the core closes. A data word of a core write that
-has left the buffer by the end of the first cycle in which ``core_closing_in_sink`` is high is
-lost with the reset, whether or not it was written before ``core_rst``. The core data words
-still in the buffer at that point wait there through the reset and are written after it, once
-the write side of ``u_config_request`` has opened again, and ahead of any later request. They
-always include the core data words taken in the last three cycles before
-``core_closing_in_sink`` rises. The rest of a write cut short by the closed port is taken after
-the reset and continues at the next address.
+A core reset clears neither the receive buffer nor the request parser. While the core closes,
+headers and sink register words leave the buffer as at other times, and the parser drops every
+data word of a core write that it meets while ``core_closing_in_sink`` is high. A parser
+inside a write to a core address moves to its skip state, which drops words up to the next
+``cfg_rx_sop`` without a count in CFG_ERRORS. This includes data words of that write that are
+still at the host and are taken after the reset. A write to sink registers that the closed port
+cuts short continues after the reset at the next address.
+
+The sink acknowledges the core's close only once the receive buffer is empty and the parser is in
+no core write and no read, or once the sink is itself committed to a reset. Every word taken
+before the close has then been handled under the rules above, and none reaches the core after the
+reset.
 
 A read whose addresses reach a core register and that is pending when ``core_closing_in_sink``
 rises is answered with an error response (op 0xE, with the read's count and address). If part
 of its read-data response has already been sent, that response ends early and the error header
 follows it. The words of the read still owed are dropped. A read of sink registers alone is
-answered normally.
+answered in full, and the acknowledge, and with it the core reset, waits until its last word has
+been taken on ``cfg_tx``. A host that holds ``cfg_tx_rdy`` low therefore holds the core reset.
+The Urtica-VCAP integration notes, section Resets, give the longest wait.
 
 ``cfg_rx_rdy`` stays low while ``core_closing_in_sink`` is high and for one ``sink_clk`` cycle
-after it falls, because the ready flop takes the fallen flag at the next edge. The first request
-after that is served normally.
+after it falls, because the ready flop takes the fallen flag at the next edge. After the reset
+every core register and counter holds its reset value (CTRL = 0), the first request after
+``cfg_rx_rdy`` rises is served normally, and pool and table writes are accepted.
+
+Release 1.2
+-----------
+
+Release 1.2 differs from the rules above at four FIFOs and in the configuration path.
+
+- The core read side of ``u_config_request`` was not held on ``core_closing``. During a core
+  close the sink write side was reset while the read side was still open, so the core saw the
+  write pointer return to 0 and popped up to seven stale requests before ``core_rst``, which then
+  cleared what they wrote.
+- The sink read side of ``u_config_response`` was not held on ``sink_closing``, so in a sink
+  reset it stayed open after the core write side had been reset.
+- The write sides of ``u_ingress_fifo`` and ``u_read_staging`` were also reset on their own
+  domain's closing flag (``vid_closing``, ``mem_closing``), while the core read side was still
+  open. In a mem reset the core side of ``u_read_staging`` saw the write pointer move back. In a
+  vid reset the core side of ``u_ingress_fifo`` closed before the moved pointer reached it.
+- The sink acknowledged a core close on the first ``sink_clk`` edge after ``core_closing_in_sink``
+  rose, whatever the receive buffer and the parser held, so a core reset never waited for
+  ``cfg_tx_rdy``. The parser dropped no core write word. A data word of a core write that had left
+  the buffer by the end of the first cycle in which ``core_closing_in_sink`` was high was lost
+  with the reset, whether or not it was written before ``core_rst``. The core data words still in
+  the buffer at that point, which always included those taken in the last three cycles before
+  ``core_closing_in_sink`` rose, waited there through the reset. They were written after it, once
+  the write side of ``u_config_request`` had opened again, and ahead of any later request. The
+  rest of a core write cut short by the closed port was taken after the reset and continued at the
+  next address.
+- After a core reset every core register and counter was 0 except those written by such words. A
+  CTRL[0] = 1 written that way enabled capture, and the pool and table writes that followed were
+  refused.
+
+Reads were answered as they are in release 1.3.
 
 Resets at the ports
 ===================
@@ -561,14 +619,18 @@ Reset       Ports during the reset                     After the reset
 vid_rst_n   vid_* inputs are ignored. The frame in     Capture resumes at the next rising edge
             capture is dropped and counted in          of vid_vs.
             DROP_MALFORMED.
-core_rst_n  cfg_rx_rdy is low for the whole internal   Every core register and counter is 0,
-            reset, however short the pin pulse. No     except those written by the core write
-            new AXI4 address is sent, issued write     words that the receive buffer held
-            bursts finish and their responses are      through the reset (section Configuration
-            awaited, and the R beats of issued reads   during a core reset). The pool and
-            are accepted. vid_* inputs are ignored.    tables must be written again. A request
-            The raster sends black frames.             in the first cycle of cfg_rx_rdy is
-                                                       served.
+core_rst_n  cfg_rx_rdy is low for the whole internal   Every core register and counter holds
+            reset, however short the pin pulse. The    its reset value (CTRL = 0). The pool and
+            internal reset waits until a sink          tables must be written again. A request
+            register read in progress has been         in the first cycle of cfg_rx_rdy is
+            answered, and so depends on cfg_tx_rdy     served.
+            (section Configuration during a core
+            reset). No new AXI4 address is sent,
+            issued write bursts finish and their
+            responses are awaited, and the R beats of
+            issued reads are accepted. vid_* inputs
+            are ignored. The raster sends black
+            frames.
 mem_rst_n   axi_awvalid, axi_wvalid, axi_arvalid,      No response from before the reset is
             axi_bready and axi_rready are 0 from the   expected. Writes resume with the next
             cycle in which the pin falls. Frames not   frame taken and reads at the next output

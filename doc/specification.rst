@@ -51,6 +51,14 @@ Ports, registers and the rules that hold where requests meet are given in the Ur
 interface specification. This document gives the structure, the formats and the derived sizes
 and margins.
 
+The document describes release 1.3, a functional ECO of release 1.2 made on its routed
+database. The ECO changed the sink's acknowledge of a core close (section Close and
+acknowledge), the closing order of the two-clock FIFOs (section FIFO closing order), the outcome
+of a core reset (section Outcome of each reset alone), the handling of configuration words across
+a core reset (section Configuration), the flop count (section Scan and test) and the list of
+section Known weaknesses. The interface specification, section Release 1.2, gives the behaviour
+of release 1.2.
+
 Units and pipeline
 ==================
 
@@ -253,9 +261,11 @@ neighbour Y is:
    re-times it with two more flops into ``X_closing_in_Y``. While it is high, Y closes every
    port and FIFO side that faces X.
 #. Y answers with the flop ``Y_ack_X``, which is ``X_closing_in_Y`` taken while Y is quiet for
-   X or committed to its own reset. Every domain is quiet at once except mem for core. The
-   AXI4 master is quiet when nothing that it has issued is still owed on any channel: no
-   address waiting for acceptance, no W beat, no read beat and no write response.
+   X or committed to its own reset. Every domain is quiet at once except mem and sink for core.
+   The AXI4 master is quiet when nothing that it has issued is still owed on any channel: no
+   address waiting for acceptance, no W beat, no read beat and no write response. The sink is
+   quiet when its receive buffer is empty and its request parser is in no core write and no
+   read, so that no configuration word taken before the close can still reach the core.
 #. X synchronizes every neighbour's acknowledge with the same stage counts. ``X_rst`` is set
    when the request is held, ``X_closing`` has been high for a minimum number of X's own
    cycles and every acknowledge is seen. It lasts at least two cycles and clears once both
@@ -278,14 +288,33 @@ sink    4                 Through core: 6 core_clk and 2 sink_clk cycles, about 
 Each minimum count is longer than the round trip of the closing flag through the slowest
 neighbour and back, so every acknowledge seen after it answers the present closing, and an
 acknowledge left high from a previous reset is never taken for a new one. The counts rest on
-the nominal clock periods (section Known weaknesses).
+the nominal clock periods (section Known weaknesses). The round trips are those of a neighbour
+that is quiet at once. A neighbour that becomes quiet later only delays its acknowledge.
 
 The core's internal reset therefore starts only after vid, mem and sink have closed their
-core-facing sides and the AXI4 master is quiet. The other domains learn of a core reset from
-``core_closing``, which covers the whole of ``core_rst``, and not from the pin. A domain that is
-committed to its own reset acknowledges at once, so two domains reset together never wait on
-each other. Every clock must run for a reset to complete, because each step is a flop in its
-own domain.
+core-facing sides, the AXI4 master is quiet and the sink holds no configuration word for the
+core. A sink register read that is being answered holds the sink's acknowledge until its last
+word has left on ``cfg_tx``, so a core reset can wait for ``cfg_tx_rdy`` (section Known
+weaknesses). The other domains learn of a core reset from ``core_closing``, which covers the
+whole of ``core_rst``, and not from the pin. A domain that is committed to its own reset
+acknowledges at once, so two domains reset together never wait on each other. Every clock must
+run for a reset to complete, because each step is a flop in its own domain.
+
+FIFO closing order
+------------------
+
+The two-clock FIFOs close in one order in every reset. A read side is held empty no later than
+its write side is reset, so an open read side never sees the write pointer move back. A write
+side that sees the read pointer move back only takes the FIFO for fuller than it is, which is
+safe. A write side is therefore reset by its own domain's reset and the reader's closing flag,
+and a read side by its own domain's reset, its own closing flag and the writer's closing flag.
+The interface specification, section Two-clock FIFOs, lists the resets of every side.
+
+The core write side of ``u_config_response`` is reset by ``core_rst`` and
+``sink_closing_in_core`` alone and is not held on ``core_closing``. Held on it, its write pointer
+would return to 0 about four sink cycles before the sink read side closes on
+``core_closing_in_sink``. The sink would then see five phantom entries, and a host read of CTRL
+would get a stale storage word as its last data word with no error response.
 
 Port gating
 -----------
@@ -327,12 +356,14 @@ core   After the handshake, the page pool registers, tables, frame slots, regist
        master stops issuing addresses, finishes every issued write burst from the write staging
        buffer, waits for the write response of each, and accepts and discards the R beats of
        every issued read. The staging buffers and descriptor FIFOs are then cleared on both
-       sides. A configuration read pending toward the core is answered with an error response.
-       The sink FIFO is emptied, so a frame being shown is cut as an underrun and drained up to
-       the next FRAME_INFO word. Output frames that start during the reset get no frame
-       information and are black (BLACK_NONE). After the reset every slot is free, so each
-       output frame is answered with ``none`` and is black (BLACK_NONE) until a frame has been
-       captured again.
+       sides. A configuration read pending toward the core is answered with an error response,
+       core write words that have not reached the core are dropped, and the handshake waits for
+       a sink register read that is being answered (interface specification, section
+       Configuration during a core reset). The sink FIFO is emptied, so a frame being shown is
+       cut as an underrun and drained up to the next FRAME_INFO word. Output frames that start
+       during the reset get no frame information and are black (BLACK_NONE). After the reset
+       every slot is free, so each output frame is answered with ``none`` and is black
+       (BLACK_NONE) until a frame has been captured again.
 mem    The AXI4 outputs drop at once and the master forgets every outstanding burst. The core
        drops every frame that is not complete. The frame in capture counts in DROP_STAGING, and
        frames awaiting their write responses return their pages without a count. The frame
@@ -793,9 +824,11 @@ of a core write keeps its entry for five cycles, so the four entries sustain 0.8
 for core writes, and the request FIFO keeps up with that rate. While the parser answers a read
 it takes no word, and ``cfg_rx_rdy`` falls once the buffer is full.
 
-Only the sink reset and the port block reset the front end. A core reset holds the sink side of
-``u_config_request`` instead, so data words for the core that are still in the buffer outlast
-it (interface specification, section Configuration during a core reset).
+Only the sink reset and the port block reset the front end. While ``core_closing_in_sink`` is
+high the parser drops every core write data word that it meets and skips the rest of a core
+write up to the next sop. The sink acknowledges the core's close only once the buffer is empty
+and the parser is in no core write and no read, so no word taken before the close reaches the
+core after the reset (interface specification, section Configuration during a core reset).
 
 Writes reach the raster registers in ``sink_clk`` directly, and reach the core registers,
 tables and page lists through ``u_config/u_config_request``, a two-clock flop FIFO of four
@@ -815,6 +848,13 @@ clock tree and no lockup latch is needed. Only where that would leave a chain ov
 chains run through the domains in turn, with a negative-level lockup latch (DLLx1) at each
 change of tree. Every clock gate is an ICG cell whose test enable is ``scan_en``. No chain ends
 on a flop that samples another domain.
+
+Release 1.3 is made as an ECO on the routed database of release 1.2. Synthesis of release 1.2
+had merged the open-handshake shift registers (``write_open``, ``read_open``) of FIFO sides that
+shared a reset. The resets of those sides differ in release 1.3, so its netlist has 10 more flops
+(``u_config.u_config_request.read_open[4]``, ``u_config.u_config_response.write_open[0]`` to
+``[3]`` and ``u_read_staging.write_open[0]`` to ``[4]``), which were added as scan flops in the
+chains of their neighbours.
 
 In the RTL each scan output is ``scan_out[i] = scan_en & scan_in[i]`` through one
 ``vcap_scan_out_gate`` per bit, so it is constant in ``func``. The scan stitching later puts
@@ -1126,7 +1166,7 @@ At 3840 x 2160 that is 485 words per line, or 16.2 bits per pixel on average.
 Known weaknesses
 ================
 
-The following weaknesses are known and are not fixed in this version of the design:
+The following weaknesses are known and are not fixed in release 1.3:
 
 - A neighbour clock that stops too early hangs a domain's reset, because the close handshake
   waits for every neighbour's acknowledge. The edges that each neighbour must give during and
@@ -1141,16 +1181,10 @@ The following weaknesses are known and are not fixed in this version of the desi
 - An output frame start within about five core cycles after the end of a sink reset is
   forgotten, and that output frame is black. After a sink reset the raster stays stopped until
   RASTER_CTRL[0] is written, which normally takes longer than that.
-- Core write words that the receive buffer holds through a core reset are written after it
-  (interface specification, section Configuration during a core reset). A CTRL[0] = 1 written
-  that way enables capture after the reset, and the pool and table writes that follow are then
-  refused. A host that may have written the core just before a core reset writes CTRL again
-  after it.
-- During a core close the sink side of ``u_config_request`` is reset while its core side is
-  still open, so the core sees the write pointer return to 0 and replays up to seven old
-  requests before ``core_rst``. The core reset then clears the registers so written, and the
-  tables must be written again after it, so no effect reaches the ports. The other crossings into
-  the core reset their read side on ``core_closing`` as well.
+- A core reset waits for a sink register read whose response is being sent, so a host that
+  stops taking ``cfg_tx`` words holds the core reset. At most 20,480 ``cfg_tx`` words, those of
+  the read in progress and of the reads whose headers are already in the receive buffer, must be
+  accepted before the core can enter reset (Urtica-VCAP integration notes, section Resets).
 - Frames that await their write responses when a mem reset arrives are dropped without being
   counted.
 - ``vid_hs`` is registered and not used. Lines are framed by ``vid_de`` alone.
