@@ -140,12 +140,14 @@ Ports in ``shift``                       Clock        Input delay      Output de
                                                       (max / min)      (max / min)
 =======================================  ===========  ===============  ===============
 vid_*, axi_* and cfg_* inputs, scan_in   test_clk     3.0 ns / 0
+scan_en                                  test_clk     3.0 ns / 0
 every output                             test_clk                      3.0 ns / 0
-test_mode, scan_en                       held at 1
+test_mode                                held at 1
+SE pin of each scan flop                 held at 1
 =======================================  ===========  ===============  ===============
 
-``test_mode`` and ``scan_en`` are held by case analysis in both modes, so sign-off does not
-time them. The flow bounds ``scan_en`` at 3.0 ns against ``test_clk``.
+``test_mode`` is held by case analysis in both modes, and ``scan_en`` only in ``func``. In
+``shift`` the SE pins are held instead, so a case on the ``scan_en`` port must not be set.
 
 The reset pins are asynchronous and need no timing relation to any clock. Each one is bounded
 from the pin to its reset synchronizer and the port gating behind it by one period of its own
@@ -293,8 +295,8 @@ holds ``cfg_tx_rdy`` low holds the core reset. The wait covers the read in progr
 reads whose headers are already in the receive buffer of four words. Each read is at most 4,095
 data words plus its header, so at most 5 x 4,096 = 20,480 ``cfg_tx`` words must be accepted by
 the host before the core can enter reset, about 205 us at one word per ``sink_clk`` cycle. A
-read that reaches a core register is cut to its error header at once, so only reads of sink
-registers take that long. A core reset of release 1.2 did not depend on ``cfg_tx_rdy``.
+read that reaches the core range is cut to its error header as soon as a read-data header
+already offered on ``cfg_tx`` has been taken, so only reads of sink registers take that long. A core reset of release 1.2 did not depend on ``cfg_tx_rdy``.
 
 Scan and test
 =============

@@ -88,7 +88,9 @@ Port timing
 Every port is modelled as driven by BUFx2_ASAP7_75t_R and loaded by 4 fF. The delays are
 external delays counted from the mean arrival of the clock at the block's registers, and the
 minimum is 0 on every port. In ``shift`` every port in the table is also timed against
-``test_clk`` with 3.0 ns each way, and ``scan_en`` and ``test_mode`` are held by case analysis.
+``test_clk`` with 3.0 ns each way, ``scan_en`` among the inputs. ``test_mode`` is held by case
+analysis, at 0 in ``func`` with ``scan_en`` and ``scan_in``, and at 1 in ``shift``, where the SE
+pin of each scan flop is held at 1 instead of the ``scan_en`` port.
 
 ==========================  ================  ===========  ============  ================
 Ports                       Clock             Input delay  Output delay  Edge
@@ -109,7 +111,8 @@ A frame starts at each rising edge of ``vid_vs``. A line is a run of cycles with
 1, and each such cycle carries four pixels. The width of a frame is four times the number of
 active cycles of its first line, and its height is the number of lines up to the next frame
 start. A frame must have a width of 4 to 4096 pixels, the same width on every line, and 1 to
-4095 lines, or it is dropped as malformed.
+4095 lines, or it is dropped as malformed. Lines are separated by at least four ``vid_clk``
+cycles with ``vid_de`` = 0.
 
 A packet is nine words on ``vid_pkt_dat``, the first marked by ``vid_pkt_sop``. Cycles
 without ``vid_pkt_vld`` may separate the words. Packets are presented as HDMI data island
@@ -125,7 +128,7 @@ a count, like an audio packet.
 The rules for packets are:
 
 - A packet whose first word has bit 7 set (HB0, bits [7:0]) is an InfoFrame. Every other packet
-  is discarded and not counted.
+  of nine words is discarded and not counted; a malformed packet is counted whatever its HB0.
 - A packet is committed one cycle after its ninth word. An InfoFrame committed after a frame
   start and before the first active cycle of that frame is kept, up to eight per frame, in
   arrival order. Packets before the first frame start after a reset are discarded and not
@@ -135,7 +138,8 @@ The rules for packets are:
   PKT_COUNTS[15:8].
 - A sop before the ninth word, or words without a preceding sop, make a malformed packet,
   which is discarded and counted once in PKT_COUNTS[23:16]. A sop that ends a short packet
-  also starts the next one.
+  also starts the next one. A word without sop in the cycle after the ninth word also makes the
+  packet malformed; a later one starts a malformed packet.
 - A kept InfoFrame must end at least three ``vid_clk`` cycles before the first active cycle of
   its frame. Its words enter the ingress FIFO ahead of pixels, so a pixel word that meets them
   is lost and the frame is dropped.
@@ -222,7 +226,8 @@ sent with it. A frame is shown again at each output frame start until a newer fr
 so the output frame rate does not depend on the input frame rate.
 
 With RASTER_CTRL[0] = 0 the raster is stopped. ``snk_de`` and ``snk_pkt_vld`` are 0, the syncs
-are at their inactive level and no output frame starts. Setting RASTER_CTRL[0] starts an output
+are at the inactive level of the polarity bits in RASTER_CTRL, which act at once while the raster
+is stopped, and no output frame starts. Setting RASTER_CTRL[0] starts an output
 frame in the next cycle. Clearing it stops the raster at the end of the current output frame,
 and from then on every word that reaches the sink FIFO is discarded. The timing registers and
 the polarity bits are taken at each output frame start, so a write takes effect at the next
@@ -241,7 +246,8 @@ Header bits  Field
 ===========  ===============================================================================
 [31:28]      Operation: 1 write, 2 read
 [27:16]      Word count, 1 to 4095
-[15:0]       Register word address of the first word, incremented by 1 for each further word
+[15:0]       Register word address of the first word, incremented by 1 for each further word,
+             wrapping from 0xFFFF to 0x0000
 ===========  ===============================================================================
 
 A write carries ``count`` data words, and each goes to the register at its address. A read
@@ -291,6 +297,7 @@ Register map
 ------------
 
 Every register is a 32-bit word. Bits that are not listed read 0 and are ignored on writes.
+Addresses from 0x1000 up are core addresses, mapped or not.
 The rw registers reset to 0, except RASTER_CTRL, which resets to 0x6 (raster stopped, both
 syncs active high, so every ``snk_*`` output is 0 in and after a reset). Writes to the rw* and
 w* registers are accepted only while CTRL[0] = 0, and otherwise refused and counted in
@@ -360,7 +367,7 @@ Address  Name             Counted in  Contents
 0x1019   LOST_PIXELS      vid         [15:0] pixels lost at the ingress, 4 per lost word
 0x101A   PKT_COUNTS       vid         8-bit counts: [7:0] InfoFrames over eight, [15:8] late
                                       InfoFrames, [23:16] malformed packets
-0x101B   STATUS           core        [0] capture enabled, [4:1] slot s COMPLETE at bit 1+s (a
+0x101B   STATUS           core        [0] CTRL[0], [4:1] slot s COMPLETE at bit 1+s (a
                                       slot being read shows 0), [14:5] free page count
 =======  ===============  ==========  =========================================================
 
@@ -563,10 +570,11 @@ no core write and no read, or once the sink is itself committed to a reset. Ever
 before the close has then been handled under the rules above, and none reaches the core after the
 reset.
 
-A read whose addresses reach a core register and that is pending when ``core_closing_in_sink``
+A read whose addresses reach the core range and that is pending when ``core_closing_in_sink``
 rises is answered with an error response (op 0xE, with the read's count and address). If part
 of its read-data response has already been sent, that response ends early and the error header
-follows it. The words of the read still owed are dropped. A read of sink registers alone is
+follows it. A read-data header already offered on ``cfg_tx`` counts as sent, and the acknowledge
+waits until it is taken. The words of the read still owed are dropped. A read of sink registers alone is
 answered in full, and the acknowledge, and with it the core reset, waits until its last word has
 been taken on ``cfg_tx``. A host that holds ``cfg_tx_rdy`` low therefore holds the core reset.
 The Urtica-VCAP integration notes, section Resets, give the longest wait.

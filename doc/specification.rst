@@ -156,9 +156,6 @@ macros.
 | ``vcap_fifo_2c_flop``    | Two-clock FIFO in flops with a two-word read-ahead buffer. The       |
 |                          | descriptor FIFOs have 8 entries and the configuration FIFOs 4.       |
 +--------------------------+----------------------------------------------------------------------+
-| ``vcap_gray_count_sync`` | Gray-coded event counter synchronized into another domain (write     |
-|                          | completions).                                                        |
-+--------------------------+----------------------------------------------------------------------+
 | ``vcap_sync``,           | Synchronizers of 2 or 3 stages.                                      |
 | ``vcap_reset_sync``      |                                                                      |
 +--------------------------+----------------------------------------------------------------------+
@@ -410,8 +407,9 @@ word) is set. Audio, clock regeneration and null packets are discarded. A packet
 one cycle after its ninth word, and an InfoFrame committed between the frame start and the
 first active pixel is kept, at most eight per frame. The ninth and later are dropped and
 counted (``pkt_overflow``), and so are InfoFrames committed after the first active line has
-started (``pkt_late``). A packet of more or fewer than nine words is discarded and counted
-(``pkt_malformed``).
+started (``pkt_late``). A packet of fewer than nine words, or of nine with a word without sop
+in the next cycle, is discarded and counted (``pkt_malformed``) whatever its HB0. A word without
+sop later than that starts a malformed packet.
 
 A kept packet is written as three FIFO words, which take priority over pixels. A kept packet
 must therefore end at least three ``vid_clk`` cycles before the first active pixel of its
@@ -519,6 +517,7 @@ Word offset          Contents
                      line.
 1 to 3*TW            Tables. Entry e of component c is in word 1 + c*TW + e/4, bits
                      [32*(e%4)+31 : 32*(e%4)]. Entry index CW_ENTRIES is the escape.
+                     Positions after the escape entry in its word are 0.
 1+3*TW to 1+3*TW+23  Eight packet slots of three words. Group j of slot s is in word 1 + 3*TW +
                      3s + j, bits [95:0] as in the FIFO word, bits [127:96] = 0.
 HEADER_WORDS onward  Coded lines in order, each starting on a new word.
@@ -534,9 +533,10 @@ CW_ENTRIES  TW  HEADER_WORDS  Table words
 
 The block is built with ``CW_ENTRIES`` = 8 (section Area and outline).
 
-A table entry word holds [9:0] symbol, [21:10] code, [25:22] length, and 0 in [31:26]. The
-escape entry has symbol 0. Unused packet slots are not written, so their DRAM content is stale,
-and the decoder ignores slots at or beyond the packet count.
+A table entry word holds [9:0] symbol, [21:10] code, [25:22] length, and 0 in [31:26]. The code
+field is stored as written, bits above the length included. The escape entry has symbol 0.
+Unused packet slots are not written, so their DRAM content is stale, and the decoder ignores
+slots at or beyond the packet count.
 
 Header word
 -----------
@@ -568,7 +568,8 @@ A page is 128 KB, 8192 words of 16 bytes. The DRAM byte address of a word is::
     address[39:0] = {page_base[39:17], offset_in_page[12:0], 4'b0}
 
 Header-area words all lie in the first page of the frame. Coded-line words follow
-sequentially from HEADER_WORDS and carry into the next page after offset 8191.
+sequentially from HEADER_WORDS and carry into the next page after offset 8191. A frame takes its
+next page only for a coded-line word beyond offset 8191, so a frame of 8192 words holds one page.
 
 Page lists
 ----------
@@ -661,6 +662,9 @@ DROP_MALFORMED  ABORT word, damaged FRAME_START, lines of different widths, no l
                 4095 lines, or a vid closing during the frame
 ==============  ===============================================================================
 
+A dropped frame is counted once, under the first cause that it meets. Among causes met in one
+cycle the counter is free.
+
 The staging limit of 124 words covers the level's lag of two cycles behind the write pointer and
 the two pushes in flight. Outside a mem closing, a staging drop means that the master has
 drained the buffer more slowly than the packer filled it for too long, because the W channel
@@ -712,13 +716,14 @@ that the reader asked for, which is when all 128 read credits are back. It then 
 frame that it held, and two cycles later it chooses the newest complete frame. The slot unit
 has then taken the release, so a held frame that is still the newest can be chosen again.
 
-With a frame, the reader walks the chain through link reads and pushes read descriptors for
-the frame's words from offset 0. Read bursts are aligned to 16 words and never cross a page. A
-descriptor is pushed only when the read staging buffer has room for the whole burst, kept as a
-credit counter of 128 words that the decoder's pops return. The reader tells the decoder that a
-frame is coming (``frame_go``) or that there is none (``frame_none``). It sends
-``frame_abort`` when an output frame start finds the walk of the previous frame unfinished, and
-on a mem or a sink closing. While the sink is closing, output frame starts are forgotten.
+With a frame, the reader walks the chain through link reads and pushes read descriptors for the
+frame's words from offset 0. Read bursts are aligned to 16 words and never cross a page, and the
+last ends at the frame's last word. A descriptor is pushed only when the read staging buffer has
+room for the whole burst, kept as a credit counter of 128 words that the decoder's pops return.
+The reader tells the decoder that a frame is coming (``frame_go``) or that there is none
+(``frame_none``). It sends ``frame_abort`` when an output frame start finds the walk of the
+previous frame unfinished, and on a mem or a sink closing. While the sink is closing, output
+frame starts are forgotten.
 
 AXI4 master
 -----------
