@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 STAGE = STAGE_SETTINGS="$(DONT_USE) $(VERILOG_FILES)" scripts/stage.sh
 
 .PHONY: all synth outline floorplan global_place place cts global_route route eco final eco1_src eco1_synth \
-  eco1_diff eco1_place eco1 eco1_final eco1_except eco1_bench_release early place_checks check_targets \
+  eco1_diff eco1_place eco1 eco1_final eco1_except eco1_bench_release eco1_fixes_before early place_checks check_targets \
   test signoff measure scan_shift scan_shift_selftest scan_enable_proof scan_enable_proof_selftest handoff handoff_eco1 proof model xcheck \
   reset_probe xcheck_eco1 reset_probe_eco1 reset_probe_eco1_selftest clean
 
@@ -120,14 +120,21 @@ RELEASE_STAMP ?= $(STAMPS)/final
 LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO1_LIBERTY = $(sort $(wildcard $(LIBERTY)/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*))
 
-# files whose content did not change stay in place, so that runs reading the copy can go on
+# eco/vcap_eco1.patch holds the configuration and closing-order change, eco/vcap_eco1_fixes.patch the
+# port and count fixes on top of it with their bench phases. $(ECO1_FIRST_SRC) has the first alone,
+# for the runs that show each fix's phase failing without it. Files whose content did not change stay
+# in place, so that runs reading the copy can go on.
+ECO1_FIRST_SRC = $(ECO1)/src_first
 eco1_src:
-	rm -rf $(ECO1_SRC).new
-	mkdir -p $(ECO1_SRC).new $(ECO1_SRC)
+	rm -rf $(ECO1_SRC).new $(ECO1_FIRST_SRC).new
+	mkdir -p $(ECO1_SRC).new $(ECO1_SRC) $(ECO1_FIRST_SRC)
 	cp -r rtl tb $(ECO1_SRC).new/
 	patch -s -d $(ECO1_SRC).new -p1 < eco/vcap_eco1.patch
+	cp -r $(ECO1_SRC).new $(ECO1_FIRST_SRC).new
+	patch -s -E -d $(ECO1_SRC).new -p1 < eco/vcap_eco1_fixes.patch
 	rsync -rc --delete $(ECO1_SRC).new/ $(ECO1_SRC)/
-	rm -rf $(ECO1_SRC).new
+	rsync -rc --delete $(ECO1_FIRST_SRC).new/ $(ECO1_FIRST_SRC)/
+	rm -rf $(ECO1_SRC).new $(ECO1_FIRST_SRC).new
 
 eco1_synth: eco1_src
 	$(STAGE) $(STAMPS)/eco1_synth $(ECO1_SYNTH) \
@@ -358,6 +365,41 @@ eco1_bench_release: eco1_src
 	  grep '^BENCH FAIL' "$(ECO1)/bench_release/$$phase.log" | head -3; \
 	done; \
 	[ $$failed = 5 ] || { echo "eco1_bench_release: expected five failing phases on release 1.2"; exit 1; }
+
+# each fix's bench phase alone, and the count probe, on ECO 1's RTL without eco/vcap_eco1_fixes.patch:
+# every one must fail there
+ECO1_FIX_PHASES = "replay:write address after data" "packets:InfoFrame three cycles ahead" \
+  "packets:InfoFrame late into the next frame" "packets:packet counts after a reset" \
+  "packets:core reset during InfoFrames" "config:short reset pulses"
+ECO1_COUNTS = write_errors read_errors lost_pixels pkt_overflow pkt_late pkt_malformed
+eco1_fixes_before: eco1_src
+	@out=$(ECO1)/fixes_before; mkdir -p $$out; \
+	python3 -c 'import json, sys; d = json.load(open("eco/design.json")); \
+	  d["files"] = [f.replace("$(ECO1_SRC)/rtl/", "$(ECO1_FIRST_SRC)/rtl/") for f in d["files"]]; \
+	  json.dump(d, open(sys.argv[1], "w"), indent=1)' $$out/design.json; \
+	BUILD=$$out DESIGN=$$out/design.json PROBE=$(ECO1_SRC)/tb/vcap_reset_probe.sv \
+	  FIFO_PROBE=$(ECO1_SRC)/tb/vcap_fifo_probe.sv scripts/reset_probe.sh > $$out/reset_probe.log 2>&1; \
+	test -x $$out/obj/bench || { echo "eco1_fixes_before: no bench built, see $$out"; exit 1; }; \
+	period=$$(python3 -c 'import json; print([c["period_ns"] for c in json.load(open("eco/design.json"))["clocks"] if c["port"] == "core_clk"][0])'); \
+	passed=0; \
+	for entry in $(ECO1_FIX_PHASES); do \
+	  run=$${entry%%:*}; phase=$${entry#*:}; \
+	  timeout 300 $$out/obj/bench +verilator+seed+1 +test=$$run +period_ns=$$period "+phase=$$phase" \
+	    > "$$out/$$phase.log" 2>&1; \
+	  if grep -q '^BENCH FAIL' "$$out/$$phase.log"; then verdict=fails; \
+	  elif grep -q '^BENCH PASS' "$$out/$$phase.log"; then verdict=passes; passed=1; \
+	  else verdict="ends without a verdict"; passed=1; fi; \
+	  echo "without the fixes, $$run phase \"$$phase\": $$verdict"; \
+	  grep '^BENCH FAIL' "$$out/$$phase.log" | head -1 | cut -c1-240; \
+	done; \
+	for count in $(ECO1_COUNTS); do \
+	  if grep -q "^RESET PROBE FAIL $$count in the configuration unit" $$out/reset_probe.log; then \
+	    echo "without the fixes, count probe on $$count: fails"; \
+	  else echo "without the fixes, count probe on $$count: no failure, see $$out/reset_probe.log"; passed=1; fi; \
+	done; \
+	grep "^RESET PROBE FAIL" $$out/reset_probe.log | head -2 | cut -c1-240; \
+	[ $$passed = 0 ] || { echo "eco1_fixes_before: a check did not fail without the fixes"; exit 1; }; \
+	echo "eco1_fixes_before: PASS (every phase and the count probe fail without the fixes)"
 
 # the FIFO pointer probe fails on release 1.2's RTL: the read sides of the configuration FIFOs (core
 # and sink reset) and of u_read_staging (mem reset) see the write pointer move back, and

@@ -235,10 +235,11 @@ runs again. ``make reset_probe_eco1`` runs the same probe on the RTL of release 
 also checks the sink's acknowledge of a core reset on every ``sink_clk`` edge.
 With a burst outstanding, ``mem_clk`` must run until the AXI4 master is quiet, that is until all
 issued bursts have been answered, and for 2 edges more, because the mem domain acknowledges a
-core reset only once the master is quiet. In the same way ``sink_clk`` must run until the sink is
-quiet, that is until its receive buffer is empty and its request parser is in no core write and
-no read (section Core reset and cfg_tx_rdy). A neighbour clock that is absent holds a core reset
-at that point until it has given its edges.
+core reset only once the master is quiet. In the same way ``sink_clk`` must run until the sink
+is quiet, that is until its receive buffer is empty, its request parser is in no core write and
+no read (section Core reset and cfg_tx_rdy), and no InfoFrame that has started on ``snk_pkt_*``
+has words left, which takes at most six ``sink_clk`` cycles. A neighbour clock that is absent
+holds a core reset at that point until it has given its edges.
 
 After a core reset, each neighbour reopens its side facing the core on the 4th edge of its
 clock after ``core_closing`` falls (``mem_clk`` 5th), and drops its acknowledge on the 5th
@@ -254,7 +255,7 @@ Edges through a core reset
 The probe of ``make reset_probe_eco1`` counts the edges of every clock through each core reset
 of the reset run on release 1.3. In most core resets the core waits for its minimum of 64
 cycles, and the sink acknowledge rises on the first ``sink_clk`` edge after
-``core_closing_in_sink``.
+``core_closing_in_sink``, or up to six edges later while an InfoFrame leaves on ``snk_pkt_*``.
 
 ====================================  ========  ========  ==========  ========
 Interval                              core_clk  vid_clk   mem_clk     sink_clk

@@ -158,8 +158,9 @@ are not ports are tied by the integration.
 - Bursts have 1 to 16 beats and never cross a 256-byte boundary, so they never cross 4 KB.
 - Every write burst has all 16 strobes set for every beat.
 - A write address is sent only when every beat of the burst is in the block. W beats may be
-  presented before the slave accepts their address, as AXI4 allows. W beats follow the order
-  of the write addresses, and axi_wlast marks the last beat of each burst.
+  presented before the slave accepts their address, as AXI4 allows, and lead it by at most two
+  bursts. W beats follow the order of the write addresses, and axi_wlast marks the last beat of
+  each burst.
 - At most eight write bursts (address sent, response not received) and four read bursts
   (address sent, last beat not received) are outstanding.
 - Responses are expected in order, as AXI4 gives for one ID.
@@ -339,6 +340,8 @@ Status counters
 Every counter saturates at its largest value and is cleared by the reset of the domain that
 counts it. A counter read in the cycle of an increment returns the value before or after it.
 Counters of the vid and mem domains are read through synchronizers and can be a few cycles old.
+While a vid or mem reset closes its domain, that domain's counters read as before the reset, and
+0 once it has ended.
 
 =======  ===============  ==========  =========================================================
 Address  Name             Counted in  Contents
@@ -489,11 +492,13 @@ held empty no later than its write side is reset, so an open read side never see
 pointer move back. A write side that sees the read pointer move back only takes the FIFO for
 fuller than it is, which is safe. With the writer in domain W and the reader in domain R, the
 write side is reset by ``W_rst`` and ``R_closing_in_W``, and the read side by ``R_rst``,
-``R_closing`` and ``W_closing_in_R``. The one exception is the mem side of the write staging
-buffer, which is held only from the mem domain's acknowledge of a core reset
+``R_closing`` and ``W_closing_in_R``. There are two exceptions. The mem side of the write
+staging buffer is held only from the mem domain's acknowledge of a core reset
 (``core_closed_in_mem``), so that the master can finish the bursts already issued while the core
-closes. The core resets its side only after it has seen that acknowledge, so the order still
-holds. The two configuration FIFOs sit inside ``u_config``.
+closes. The sink side of the sink FIFO takes ``core_closing_in_sink`` only once no started
+InfoFrame has groups left in it, so that the packet leaves whole. In both, the core resets its
+side only after it has seen the acknowledge, which comes no earlier, so the order still holds.
+The two configuration FIFOs sit inside ``u_config``.
 
 ===================  ============  ==============================  ==============================
 FIFO                 Direction     Write side reset by             Read side reset by
@@ -509,7 +514,8 @@ u_read_descriptors   core to mem   core_rst, mem_closing_in_core   mem_rst, mem_
 u_read_staging       mem to core   mem_rst, core_closing_in_mem    core_rst, core_closing,
                                                                    mem_closing_in_core
 u_sink_fifo          core to sink  core_rst, sink_closing_in_core  sink_rst, sink_closing,
-                                                                   core_closing_in_sink
+                                                                   core_closing_in_sink once no
+                                                                   InfoFrame is open
 u_config_request     sink to core  sink_rst, core_closing_in_sink  core_rst, core_closing,
                                                                    sink_closing_in_core
 u_config_response    core to sink  core_rst, sink_closing_in_core  sink_rst, sink_closing,
@@ -565,10 +571,11 @@ inside a write to a core address moves to its skip state, which drops words up t
 still at the host and are taken after the reset. A write to sink registers that the closed port
 cuts short continues after the reset at the next address.
 
-The sink acknowledges the core's close only once the receive buffer is empty and the parser is in
-no core write and no read, or once the sink is itself committed to a reset. Every word taken
-before the close has then been handled under the rules above, and none reaches the core after the
-reset.
+The sink acknowledges the core's close only once the receive buffer is empty, the parser is in
+no core write and no read, and no InfoFrame that has started on ``snk_pkt_*`` has words left, or
+once the sink is itself committed to a reset. No InfoFrame starts while ``core_closing_in_sink``
+is high. Every word taken before the close has then been handled under the rules above, and none
+reaches the core after the reset.
 
 A read whose addresses reach the core range and that is pending when ``core_closing_in_sink``
 rises is answered with an error response (op 0xE, with the read's count and address). If part
@@ -587,7 +594,8 @@ every core register and counter holds its reset value (CTRL = 0), the first requ
 Release 1.2
 -----------
 
-Release 1.2 differs from the rules above at four FIFOs and in the configuration path.
+Release 1.2 differs from the rules above at four FIFOs, in the configuration path and at the
+ports.
 
 - The core read side of ``u_config_request`` was not held on ``core_closing``. During a core
   close the sink write side was reset while the read side was still open, so the core saw the
@@ -612,6 +620,20 @@ Release 1.2 differs from the rules above at four FIFOs and in the configuration 
 - After a core reset every core register and counter was 0 except those written by such words. A
   CTRL[0] = 1 written that way enabled capture, and the pool and table writes that followed were
   refused.
+- The AXI4 master offered a burst's W beats only after the slave had accepted its address, so a
+  slave that waits for WVALID before it raises AWREADY stopped every write.
+- A kept InfoFrame had to end four ``vid_clk`` cycles before the first active cycle. At three, a
+  pixel word was lost and the frame was dropped.
+- A frame start did not cut the groups still owed of a kept InfoFrame, so they were written
+  after its FRAME_START word and stored as the next frame's packet.
+- Malformed packets before the first frame start after a reset were counted, and the first run
+  of words without sop after it was not.
+- A ``sink_rst_n`` pulse shorter than one ``sink_clk`` period opened ``cfg_rx_rdy``,
+  ``cfg_tx_vld`` and ``snk_*`` for one cycle in the middle of the reset.
+- A core reset emptied the sink FIFO in the middle of an InfoFrame, which then left with three
+  or six words.
+- A vid or mem reset cleared its Gray-coded counts in one step, so a read in the following
+  cycles could return a count that was never reached.
 
 Reads were answered as they are in release 1.3.
 

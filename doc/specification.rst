@@ -232,12 +232,14 @@ For each domain X, ``vcap_reset_sync`` (DFFASRHQNx1 cells, three stages for core
 for vid and sink) turns the pin into ``X_reset_request``, which asserts asynchronously and
 releases synchronously. In test_mode the request is held inactive after the synchronizer.
 
-The mem and sink domains gate their handshake outputs after the flops with ``X_port_block``,
-which is ``X_reset_request`` or the domain's closing flag ``X_closing`` (section Close and
-acknowledge). A port therefore stops accepting in the cycle in which the pin falls, before any
-synchronous reset has taken effect, and stays closed until one cycle after the internal reset
-has ended. The request alone would not do, because it falls a few cycles after a short pin
-pulse. A 5 ns pulse on ``mem_rst_n`` with a write address pending would then raise
+The mem and sink domains gate their handshake outputs after the flops with ``X_port_block``, the
+OR of ``X_reset_request``, the two flops that re-time it into ``X_request_q``, and the domain's
+closing flag ``X_closing`` (section Close and acknowledge). A port therefore stops accepting in
+the cycle in which the pin falls, before any synchronous reset has taken effect, and stays
+closed until one cycle after the internal reset has ended. Each term rises at least one cycle
+before the term ahead of it falls, so the block has no gap for any pulse width or phase and any
+synchronizer length. The request alone would not do, because it falls a few cycles after a short
+pin pulse. A 5 ns pulse on ``mem_rst_n`` with a write address pending would then raise
 ``axi_awvalid`` again about 20 ``mem_clk`` cycles before the master's reset ends.
 
 Two ordinary flops re-time the request into ``X_request_q``, which is clean in X's clock. A
@@ -261,8 +263,9 @@ neighbour Y is:
    X or committed to its own reset. Every domain is quiet at once except mem and sink for core.
    The AXI4 master is quiet when nothing that it has issued is still owed on any channel: no
    address waiting for acceptance, no W beat, no read beat and no write response. The sink is
-   quiet when its receive buffer is empty and its request parser is in no core write and no
-   read, so that no configuration word taken before the close can still reach the core.
+   quiet when its receive buffer is empty, its request parser is in no core write and no read,
+   and no InfoFrame that has started on ``snk_pkt_*`` has groups left in the sink FIFO. No
+   configuration word taken before the close can then reach the core, and no packet is cut.
 #. X synchronizes every neighbour's acknowledge with the same stage counts. ``X_rst`` is set
    when the request is held, ``X_closing`` has been high for a minimum number of X's own
    cycles and every acknowledge is seen. It lasts at least two cycles and clears once both
@@ -290,12 +293,13 @@ that is quiet at once. A neighbour that becomes quiet later only delays its ackn
 
 The core's internal reset therefore starts only after vid, mem and sink have closed their
 core-facing sides, the AXI4 master is quiet and the sink holds no configuration word for the
-core. A sink register read that is being answered holds the sink's acknowledge until its last
-word has left on ``cfg_tx``, so a core reset can wait for ``cfg_tx_rdy`` (section Known
-weaknesses). The other domains learn of a core reset from ``core_closing``, which covers the
-whole of ``core_rst``, and not from the pin. A domain that is committed to its own reset
-acknowledges at once, so two domains reset together never wait on each other. Every clock must
-run for a reset to complete, because each step is a flop in its own domain.
+core and no part of a started InfoFrame. A sink register read that is being answered holds the
+sink's acknowledge until its last word has left on ``cfg_tx``, so a core reset can wait for
+``cfg_tx_rdy`` (section Known weaknesses). The other domains learn of a core reset from
+``core_closing``, which covers the whole of ``core_rst``, and not from the pin. A domain that is
+committed to its own reset acknowledges at once, so two domains reset together never wait on
+each other. Every clock must run for a reset to complete, because each step is a flop in its own
+domain.
 
 FIFO closing order
 ------------------
@@ -305,7 +309,9 @@ its write side is reset, so an open read side never sees the write pointer move 
 side that sees the read pointer move back only takes the FIFO for fuller than it is, which is
 safe. A write side is therefore reset by its own domain's reset and the reader's closing flag,
 and a read side by its own domain's reset, its own closing flag and the writer's closing flag.
-The interface specification, section Two-clock FIFOs, lists the resets of every side.
+The sink side of ``u_sink_fifo`` takes the writer's flag only once no started InfoFrame has
+groups left in it, and the sink's acknowledge waits for the same, so the order holds. The
+interface specification, section Two-clock FIFOs, lists the resets of every side.
 
 The core write side of ``u_config_response`` is reset by ``core_rst`` and
 ``sink_closing_in_core`` alone and is not held on ``core_closing``. Held on it, its write pointer
@@ -356,7 +362,8 @@ core   After the handshake, the page pool registers, tables, frame slots, regist
        sides. A configuration read pending toward the core is answered with an error response,
        core write words that have not reached the core are dropped, and the handshake waits for
        a sink register read that is being answered (interface specification, section
-       Configuration during a core reset). The sink FIFO is emptied, so a frame being shown is
+       Configuration during a core reset). An InfoFrame that has started on ``snk_pkt_*`` leaves
+       whole and no other starts. The sink FIFO is then emptied, so a frame being shown is
        cut as an underrun and drained up to the next FRAME_INFO word. Output frames that start
        during the reset get no frame information and are black (BLACK_NONE). After the reset
        every slot is free, so each output frame is answered with ``none`` and is black
@@ -729,11 +736,12 @@ AXI4 master
 -----------
 
 The master pops a write descriptor, whose data is already in the staging buffer, and sends the
-address and the beats. The beats may go out before the address is accepted. A write response
-other than OKAY is counted, and the frame still completes. For a read it pops a read
-descriptor, sends the address, and writes the R beats into the read staging buffer, where the
-reader has reserved room. Read beats with a response other than OKAY are counted one by one. The
-ready inputs reach only the load selects of the output and skid registers.
+address and the beats. The beats may go out before the address is accepted, for at most the two
+bursts whose addresses wait in the address skid buffer. A write response other than OKAY is
+counted, and the frame still completes. For a read it pops a read descriptor, sends the address,
+and writes the R beats into the read staging buffer, where the reader has reserved room. Read
+beats with a response other than OKAY are counted one by one. The ready inputs reach only the
+load selects of the output and skid registers.
 
 At most eight write bursts and four read bursts are outstanding. Eight full write bursts are the
 128 words of the write staging buffer, and they keep the write drain up through a write

@@ -17,7 +17,6 @@
     "build/eco1/src/rtl/vcap_encode.sv",
     "build/eco1/src/rtl/vcap_fifo_2c_flop.sv",
     "build/eco1/src/rtl/vcap_fifo_2c_ram.sv",
-    "build/eco1/src/rtl/vcap_gray_count_sync.sv",
     "build/eco1/src/rtl/vcap_gray_counter.sv",
     "build/eco1/src/rtl/vcap_ingress.sv",
     "build/eco1/src/rtl/vcap_med.sv",

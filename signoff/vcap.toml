@@ -1,4 +1,4 @@
-include = ["signoff/vcap.limits.toml", "signoff/vcap_crossings.toml"]
+include = ["signoff/vcap.limits.toml", "signoff/vcap_crossings.toml", "signoff/vcap_count_crossings.toml"]
 design = "design.json"
 patience = 4
 

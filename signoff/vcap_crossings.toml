@@ -74,11 +74,6 @@ reason = "the read-ahead buffer loads an entry only on issue, which needs read_e
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_axi_master.u_completion_count.gray", "u_axi_master.u_write_error_count.gray", "u_axi_master.u_read_error_count.gray", "u_ingress.lost_pixels_gray", "u_ingress.pkt_overflow_gray", "u_ingress.pkt_late_gray", "u_ingress.pkt_malformed_gray"]
-reason = "Gray-coded count held in its own flops and stepped by at most one per source cycle (lost pixels from a backlog), synchronized with three stages into core"
-
-[[crossing]]
-scheme = "synchroniser"
 from = ["u_axi_master.u_completion_count.count[7]", "u_axi_master.u_write_error_count.count[15]", "u_axi_master.u_read_error_count.count[15]"]
 reason = "top bit of a Gray count, which equals the top bit of its binary count and is loaded under the same condition, so synthesis kept one flop for both"
 
