@@ -238,8 +238,10 @@ issued bursts have been answered, and for 2 edges more, because the mem domain a
 core reset only once the master is quiet. In the same way ``sink_clk`` must run until the sink
 is quiet, that is until its receive buffer is empty, its request parser is in no core write and
 no read (section Core reset and cfg_tx_rdy), and no InfoFrame that has started on ``snk_pkt_*``
-has words left, which takes at most six ``sink_clk`` cycles. A neighbour clock that is absent
-holds a core reset at that point until it has given its edges.
+has words left, which takes at most six ``sink_clk`` cycles. If a mem reset or an aborted read
+has left such an InfoFrame without its last groups, the sink waits until the raster leaves the
+packet lines of that output frame. A neighbour clock that is absent holds a core reset at that
+point until it has given its edges.
 
 After a core reset, each neighbour reopens its side facing the core on the 4th edge of its
 clock after ``core_closing`` falls (``mem_clk`` 5th), and drops its acknowledge on the 5th

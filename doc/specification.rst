@@ -418,9 +418,12 @@ started (``pkt_late``). A packet of fewer than nine words, or of nine with a wor
 in the next cycle, is discarded and counted (``pkt_malformed``) whatever its HB0. A word without
 sop later than that starts a malformed packet.
 
-A kept packet is written as three FIFO words, which take priority over pixels. A kept packet
-must therefore end at least three ``vid_clk`` cycles before the first active pixel of its
-frame, or a pixel word finds the FIFO busy and is lost.
+A kept packet is written as three FIFO words, which take priority over pixels. Its groups are
+loaded with the ninth word, and the first is written in the commit cycle. A kept packet must
+therefore end at least three ``vid_clk`` cycles before the first active pixel of its frame, or a
+pixel word finds the FIFO busy and is lost. One whose ninth word comes in the cycle in which
+``vid_vs`` rises needs four, because the FRAME_START word takes the commit cycle. A frame start
+cuts the groups still owed of an earlier packet, and the frame before it is dropped as damaged.
 
 When the FIFO cannot take a pixel word, the word is lost and an ABORT word follows as soon as
 there is room. ``lost_pixels`` is a 16-bit counter. It adds 4 per lost word through a backlog,
