@@ -288,7 +288,7 @@ signoff: final
 	for check in measure scan_shift scan_enable_proof; do \
 	  $(MAKE) $$check $(ECO1_CHECKS) || failed="$$failed $$check(eco1)"; \
 	done; \
-	for check in xcheck_eco1 reset_probe_eco1 reset_probe_eco1_selftest; do \
+	for check in xcheck_eco1 reset_probe_eco1 reset_probe_eco1_selftest eco1_fixes_before; do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	wait $$release_job; \

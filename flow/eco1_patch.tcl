@@ -141,6 +141,47 @@ foreach line $patch {
 }
 set endpoints [llength $released]
 
+# an output port whose cone changed: the new cone drives its port buffer, or the port itself where
+# a gate drives it
+set outputs 0
+foreach line $patch {
+  if {[lindex $line 0] ne "output"} continue
+  set port [lindex $line 1]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "eco1: no port $port"
+  }
+  set port_net [$bterm getNet]
+  set driver NULL
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    error "eco1: port $port has no driver"
+  }
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  set new_net [reference_net {*}[lrange $line 2 end]]
+  if {[string match BUF* [[$driver getMaster] getName]] && [llength $inputs] == 1} {
+    set iterm [lindex $inputs 0]
+    lappend released [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $new_net
+  } else {
+    lappend released $port_net
+    $bterm disconnect
+    $bterm connect $new_net
+  }
+  incr outputs
+  note "output: $port"
+}
+
 # dead gates: a combinational cell whose outputs drive nothing goes, and so on up its cone
 proc loads {net} {
   set count [llength [$net getBTerms]]
@@ -156,49 +197,120 @@ proc sequential {inst} {
   return [expr {[$master isBlock] || [regexp {^(SDF|DFF|DLL|ICG|ASYNC)} [$master getName]]}]
 }
 set swept {}
-set queue $released
-while {[llength $queue]} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  if {[catch {$net getName}] || [loads $net]} continue
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+proc sweep {queue} {
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[catch {$net getName}] || [loads $net]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
-  }
-  if {$driver eq "" || [sequential $driver] || [$driver isDoNotTouch]} {
-    if {$driver ne "" && [sequential $driver]} {
-      note "unloaded register output: [[$driver getMaster] getName] [$driver getName]"
+    if {$driver eq "" || [sequential $driver] || [$driver isDoNotTouch]} {
+      if {$driver ne "" && [sequential $driver]} {
+        note "unloaded register output: [[$driver getMaster] getName] [$driver getName]"
+      }
+      continue
     }
-    continue
-  }
-  set busy 0
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [loads [$iterm getNet]]} {
-      set busy 1
+    set busy 0
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [loads [$iterm getNet]]} {
+        set busy 1
+      }
     }
-  }
-  if {$busy} continue
-  set inputs {}
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend inputs [$iterm getNet]
+    if {$busy} continue
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
     }
-  }
-  set outputs {}
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend outputs [$iterm getNet]
+    set outputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend outputs [$iterm getNet]
+      }
     }
+    lappend ::swept "[$driver getName] [[$driver getMaster] getName]"
+    odb::dbInst_destroy $driver
+    foreach output $outputs {
+      odb::dbNet_destroy $output
+    }
+    lappend queue {*}$inputs
   }
-  lappend swept "[$driver getName] [[$driver getMaster] getName]"
-  odb::dbInst_destroy $driver
-  foreach output $outputs {
-    odb::dbNet_destroy $output
-  }
-  lappend queue {*}$inputs
 }
+sweep $released
+
+# registers that the patched design no longer has: whatever their output still drives, which can only
+# be the chain's next scan input, moves to their own scan input, and their input cones are swept
+proc chain_load {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[[$iterm getMTerm] getName] eq "SI" || [string match *u_scan_out_gate* [$inst getName]]} {
+    return 1
+  }
+  if {![string match BUF* $master] && ![string match HB* $master]} {
+    return 0
+  }
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    if {[llength [[$output getNet] getBTerms]]} {
+      return 0
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {$load ne $output && [$load isInputSignal] && ![chain_load $load]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+set removed_registers {}
+foreach line $patch {
+  if {[lindex $line 0] ne "remove"} continue
+  set flop [find_inst [lindex $line 1]]
+  set scan_in [[$flop findITerm SI] getNet]
+  set inputs {}
+  foreach iterm [$flop getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && $net ne $scan_in && [$net getSigType] ne "CLOCK"} {
+      lappend inputs $net
+    }
+  }
+  foreach iterm [$flop getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} {
+      error "eco1: removed register [$flop getName] drives a port"
+    }
+    foreach load [$net getITerms] {
+      if {$load eq $iterm || ![$load isInputSignal]} continue
+      if {![chain_load $load]} {
+        error "eco1: removed register [$flop getName] still drives [[$load getInst] getName]"
+      }
+      $load disconnect
+      $load connect $scan_in
+    }
+  }
+  lappend removed_registers "[$flop getName] [[$flop getMaster] getName]"
+  set flop_outputs {}
+  foreach iterm [$flop getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend flop_outputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $flop
+  foreach net $flop_outputs {
+    odb::dbNet_destroy $net
+  }
+  sweep $inputs
+}
+foreach register [lsort $removed_registers] {
+  note "removed register: $register"
+}
+
 foreach cell [lsort $swept] {
   note "swept: $cell"
 }
@@ -363,8 +475,9 @@ foreach net [$block getNets] {
     incr unrouted
   }
 }
-note [format "patch: %d endpoints, %d registers and %d gates added, %d gates swept, %d nets rerouted" \
-  $endpoints [llength $added_registers] [llength $added_cells] [llength $swept] [llength $rerouted]]
+note [format "patch: %d endpoints, %d outputs, %d registers and %d gates added, %d registers removed, %d gates swept, %d nets rerouted" \
+  $endpoints $outputs [llength $added_registers] [llength $added_cells] [llength $removed_registers] \
+  [llength $swept] [llength $rerouted]]
 note "drc markers $drc_markers, antenna violations $antenna_violations, nets without wires $unrouted"
 regexp {VmHWM:\s+(\d+)} [exec cat /proc/[pid]/status] -> peak
 note [format "run time %.1f min, peak memory %.1f GB" [expr {([clock seconds] - $start_time) / 60.0}] \

@@ -16,4 +16,13 @@ proc global_route {args} {
   uplevel 1 [list global_route_free {*}$args]
 }
 
+# repair_design builds each net's tree from the incremental global routes, and with the kept layers at
+# no capacity an untouched net can come back with a route that misses a pin (RSZ-0074). It reads
+# placement estimates instead.
+rename repair_design repair_design_routed
+proc repair_design {args} {
+  estimate_parasitics -placement
+  uplevel 1 [list repair_design_routed {*}$args]
+}
+
 source [file join [file dirname [info script]] eco.tcl]

@@ -205,13 +205,16 @@ def main():
     def field(key):
         return key.rsplit(".", 1)[-1]
 
+    # one with none of the same cell and clock is removed
+    removed_registers = []
     for key in [key for key in removed if key not in mapping.values()]:
         cell = release.cells[release_registers[key]]
         candidates = [other for other in added if other not in mapping
                       and patched.cells[patched_registers[other]]["type"] == cell["type"]
                       and patched.clock_name(patched_registers[other]) == release.clock_name(release_registers[key])]
         if not candidates:
-            raise SystemExit(f"release register {key} has no patched counterpart")
+            removed_registers.append(key)
+            continue
         mapping[max(candidates, key=lambda other: (field(other) == field(key), common(key, other), other))] = key
     patched.rename_leaves(mapping)
     release.rename_leaves({})
@@ -260,11 +263,13 @@ def main():
                 if len(cell["connections"][pin]) > 1:
                     raise SystemExit(f"macro input {name}/{pin}[{index}] changed, which the patch does not handle")
                 endpoints.append((database_register(key), pin, bit))
+    # an output port whose cone changed takes the new cone at the input of its port buffer
+    outputs = []
     for name, port in sorted(patched.ports.items()):
         if port["direction"] == "output":
             for index, bit in enumerate(port["bits"]):
                 if patched.signature(bit) != release.signature(release.ports[name]["bits"][index]):
-                    raise SystemExit(f"output {name}[{index}] changed, which the patch does not handle")
+                    outputs.append((f"{name}[{index}]" if len(port["bits"]) > 1 else name, bit))
 
     # the patched cones, copied down to known nets
     created = {}
@@ -297,6 +302,7 @@ def main():
 
     sys.setrecursionlimit(100000)
     endpoint_lines = [["endpoint", inst, pin] + reference(bit) for inst, pin, bit in endpoints]
+    output_lines = [["output", port] + reference(bit) for port, bit in outputs]
     # a new register takes its clock leaf, scan enable and chain place from the release register of
     # the same clock that is nearest to it by name
     lines = []
@@ -315,18 +321,24 @@ def main():
     with open(patch_path, "w") as stream:
         # registers that synthesis merged under another name in the release take the patched name
         renames = [["rename", database_register(key), db_name(patched_registers[key])] for key in sorted(mapping)]
-        for line in lines + endpoint_lines + renames:
+        removals = [["remove", db_name(release_registers[key])] for key in removed_registers]
+        for line in lines + endpoint_lines + output_lines + removals + renames:
             stream.write(" ".join("{" + str(item) + "}" if any(c in str(item) for c in "[]$ \\") else str(item)
                                   for item in line) + "\n")
     kinds = Counter(function_of(master) for _, master, _ in order)
-    print(f"eco1_netlist_diff: {len(endpoints)} endpoints, {len(new_registers)} new registers, "
-          f"{len(mapping)} renamed, {len(order)} new cells ({', '.join(f'{k} {v}' for k, v in sorted(kinds.items()))})")
+    print(f"eco1_netlist_diff: {len(endpoints)} endpoints, {len(outputs)} outputs, {len(new_registers)} new registers, "
+          f"{len(removed_registers)} removed, {len(mapping)} renamed, "
+          f"{len(order)} new cells ({', '.join(f'{k} {v}' for k, v in sorted(kinds.items()))})")
     for key in sorted(mapping):
         print(f"renamed: {patched_registers[key]} is the release's {release_registers[mapping[key]]}")
     for key in new_registers:
         print(f"new register: {patched_registers[key]}")
+    for key in removed_registers:
+        print(f"removed register: {release_registers[key]}")
     for inst, pin, bit in endpoints:
         print(f"endpoint: {inst}/{pin}")
+    for port, bit in outputs:
+        print(f"output: {port}")
 
 
 if __name__ == "__main__":
