@@ -8,7 +8,7 @@ The picture is the routed design of run r29, release 1.2 (`scripts/layout_pictur
 
 **Status: signed off, release 1.2.** `make signoff` from a clean checkout built run r29: `signoff run signoff/vcap.toml` gives SIGNOFF PASS with 28 checks, every project script passes, and every project target is met, the core_clk insertion delay and skew among them (332.7 ps and 57.1 ps at SS against 350 ps and 80 ps). `signoff run signoff/vcap.toml --release` on the same database gives SIGNOFF PASS with 29 checks, the lock compared among them (`runs/r29_signoff_release.txt`), `make handoff` reads back all 13 views, and `signoff/pending` is empty. The run records are in `runs/README.rst`.
 
-**Release 1.3 is not cut.** ECO 1, a functional fix of release 1.2 made on its routed database (`eco/vcap_eco1.patch`, `signoff/vcap_eco1.toml`), passes sign-off's function groups on the patched RTL, and its patch step routes clean on release 1.2's final database, but its first repair round stopped with RSZ-0074 (run r30). There is no ECO 1 final database yet, so its sign-off, its targets and its hand-off are open rows of `signoff/pending`. The documents in `doc/` describe the patched RTL of release 1.3 and say in one place how release 1.2 behaves (interface specification, section Release 1.2).
+**Release 1.3 is not cut.** Release 1.3 is release 1.2 with ECO 1 and seven fixes at the ports and in the count crossing, made on release 1.2's routed database (`eco/vcap_eco1.patch`, then `eco/vcap_eco1_fixes.patch`; `signoff/vcap_eco1.toml`). The patched RTL passes sign-off's function groups, and each fix's bench phase fails on ECO 1's RTL alone (run r31). The patched design has not been laid out yet, so its sign-off, its targets and its hand-off are open rows of `signoff/pending`. The documents in `doc/` describe the patched RTL of release 1.3 and say in one place how release 1.2 behaves (interface specification, section Release 1.2).
 
 **RTL freeze** was declared at commit 142fed9. Two RTL changes followed, each for a review finding with a bench run that failed before it (eight outstanding write bursts, and a plain valid and ready `cfg_rx`, in commit aa35fbd); `doc/design_review.rst` names them.
 
@@ -44,7 +44,7 @@ All figures are from run r29, built by `make signoff` from a clean checkout (`ru
 
 ## Releases
 
-Release 1.3 is in progress as ECO 1 (run r30). The patch changes the sink's acknowledge of a core close, so that no core write word taken before a core reset is written after it, and the closing order of the two-clock FIFOs, so that no open read side sees its write pointer move back (`doc/design_review.rst`, rows P-1, P-2 and E-1 to E-5). `make eco1_bench_release` shows five of the six new reset-run phases failing on release 1.2's RTL, and `make reset_probe_eco1_selftest` the FIFO pointer probe failing there at `u_config_request`, `u_config_response`, `u_read_staging` and `u_ingress_fifo`; on the patched RTL both pass, with coverage at 97.0% of lines and 96.1% of branches and mutants at 29 of 30 and 17 of 20 in control logic. The patch adds 10 scan flops where release 1.2's synthesis had merged registers whose resets now differ, copies 1,349 gates, sweeps 1,345 and reroutes 2,175 nets with 0 DRC markers and 0 antenna violations (`make eco1_place`, 50.3 min). Before repair the patched database misses setup by 320.4 ps at SS on 53 endpoints, and the first repair round stopped in repair_design with RSZ-0074, which is the next work.
+Release 1.3 is in progress as ECO 1 with its fixes (runs r30 and r31). ECO 1's patch changes the sink's acknowledge of a core close, so that no core write word taken before a core reset is written after it, and the closing order of the two-clock FIFOs, so that no open read side sees its write pointer move back (`doc/design_review.rst`, rows P-1, P-2 and E-1 to E-5). `make eco1_bench_release` shows five of its six reset-run phases failing on release 1.2's RTL, and `make reset_probe_eco1_selftest` the FIFO pointer probe failing there at `u_config_request`, `u_config_response`, `u_read_staging` and `u_ingress_fifo`. The fixes let W beats lead their address, keep an InfoFrame that ends three `vid_clk` cycles before the first active cycle, cut a kept InfoFrame's groups at the next frame start, count malformed packets only after the first frame start and from the first word without sop, keep `cfg_rx_rdy`, `cfg_tx_vld` and `snk_*` closed through a short `sink_rst_n` pulse, let a started InfoFrame leave whole through a core reset, and hold the configuration unit's copies of the vid and mem counts while their domain closes; `vcap_gray_count_sync` is dropped. `make eco1_fixes_before` shows each fix's phase and the count probe failing without the fixes. On the patched RTL all pass, with coverage at 97.0% of lines and 96.1% of branches and mutants at 29 of 30 and 17 of 20 in control logic. ECO 1 alone routed clean on release 1.2's database in r30 and its first repair round stopped with RSZ-0074; the patch with the fixes, which removes 32 registers and changes 74 output ports, has not yet run on the database.
 
 Release 1.2 is commit 92599cc (tagged `v1.2`, a tag that the repository does not carry), with run r29's database. Run r30 rebuilt that database from synthesis to GDS with the commits of ECO 1, which leave every release stage's inputs unchanged, and sign-off gave SIGNOFF PASS with 29 checks and r29's figures (`runs/r30_release_signoff.txt`). r29 is `make signoff` from a clean checkout, at commit ee1e6b8 up to placement and at c186266, with the same inputs to those stages, from the tree stage on (`runs/README.rst`), followed by `make handoff` (13 views read back) and `signoff run signoff/vcap.toml --release` (SIGNOFF PASS). The commits after c186266 change only documents, run records, `signoff/pending` and the Makefile's export of FLOW_HOME, which changes no stage's command or input. Against release 1.1 the flow changes the clock tree: every clock gate is split into compact groups of at most 20 registers and stands in the tree as a leaf buffer, clock wires are estimated with the extracted figures of the routed trunk, and the trunk keeps the LEF's wide-wire spacing (`doc/specification.rst`, section Clock tree as built). The core_clk insertion delay falls from 363.6 to 332.7 ps and its skew from 89.4 to 57.1 ps at SS, and hold buffers from 4.89% to 4.02% of the cell area. The ECO leaves clock nets alone, and after each round it checks slew at SS, TT and FF, each corner in a session of its own on the round's extraction (`scripts/eco_slew.tcl`); a net with a load pin at 95% of the limit is split in the next round. The shift constraints time the registers behind the clock gates, and the hand-off read-back requires 0 unconstrained endpoints in both modes. `make reset_probe` checks the reset handshake counts on the RTL, and `make signoff` runs every check before it fails. Setup margin is +3.0 ps at SS (+18.5 ps in release 1.1): before the ECO the routed database misses setup by 26.9 ps on decoder paths, and the ECO's setup repair closes it. Runs r26 to r28 on the way are recorded in `runs/README.rst`: r27 met every project target and failed sign-off's electrical check on 9 pins at FF, which r29's ECO check removes.
 
@@ -58,7 +58,7 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs `signoff run signoff/vcap.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement with its own placed checks, `signoff run --early` on the placed database, `scripts/check_targets.tcl`, the scan shift simulation and `make scan_enable_proof` on the stitched netlist, `make proof` and `make reset_probe`. It also runs the ECO's function groups (`signoff run signoff/vcap_eco1.toml --only lock,design,bench,coverage,mutants` on the patched copy in `build/eco1/src`) beside the release's, `make reset_probe_eco1` with the FIFO pointer probe, `make reset_probe_eco1_selftest` and `make xcheck_eco1`. CI (`.ci/run` under `env -i` with an empty HOME) took 2,147 s on a clean clone of commit 66105a2, with release 1.2's detailed routing running on the same machine (1,892 s on 6565737 before ECO 1's checks). `make signoff` builds every stage to GDS and runs the whole sign-off and the project's own scripts (`make measure` for the trees, hold buffers, Vt share and cell counts, `make scan_shift` on the final database, `make scan_enable_proof`, which proves the hold exception to the scan data pins in `func`, `make xcheck` and `make reset_probe`, and fails at the end with the list of those that failed); `make scan_shift_selftest` breaks chains in copies of the netlist and expects the simulation to fail; `make model` runs the reference model's self-test and `make xcheck` the four-state simulation. For ECO 1, `make signoff` runs the release's sign-off and project scripts beside `make eco1_final` (patch, synthesis of the patched copy, netlist comparison, patch step and repair rounds), then `make eco1_except`, which writes the frozen table's exceptions, `signoff run signoff/vcap_eco1.toml` and the project scripts on the ECO netlist; `make handoff_eco1` builds the views from the ECO database and compares its LEF with release 1.2's. `make handoff` writes the views for chip integration from the final database and reads each one back (`doc/integration.rst`).
+It runs `signoff run signoff/vcap.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement with its own placed checks, `signoff run --early` on the placed database, `scripts/check_targets.tcl`, the scan shift simulation and `make scan_enable_proof` on the stitched netlist, `make proof` and `make reset_probe`. It also runs the ECO's function groups (`signoff run signoff/vcap_eco1.toml --only lock,design,bench,coverage,mutants` on the patched copy in `build/eco1/src`) beside the release's, `make reset_probe_eco1` with the FIFO pointer probe, `make reset_probe_eco1_selftest` and `make xcheck_eco1`; `make eco1_fixes_before`, which builds the bench from ECO 1's RTL without the fixes, runs in `make signoff`. CI (`.ci/run` under `env -i` with an empty HOME) took 2,147 s on a clean clone of commit 66105a2, with release 1.2's detailed routing running on the same machine (1,892 s on 6565737 before ECO 1's checks). `make signoff` builds every stage to GDS and runs the whole sign-off and the project's own scripts (`make measure` for the trees, hold buffers, Vt share and cell counts, `make scan_shift` on the final database, `make scan_enable_proof`, which proves the hold exception to the scan data pins in `func`, `make xcheck` and `make reset_probe`, and fails at the end with the list of those that failed); `make scan_shift_selftest` breaks chains in copies of the netlist and expects the simulation to fail; `make model` runs the reference model's self-test and `make xcheck` the four-state simulation. For ECO 1, `make signoff` runs the release's sign-off and project scripts beside `make eco1_final` (patch, synthesis of the patched copy, netlist comparison, patch step and repair rounds), then `make eco1_except`, which writes the frozen table's exceptions, `signoff run signoff/vcap_eco1.toml` and the project scripts on the ECO netlist; `make handoff_eco1` builds the views from the ECO database and compares its LEF with release 1.2's. `make handoff` writes the views for chip integration from the final database and reads each one back (`doc/integration.rst`).
 
 Tools the project needs, all installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, SymbiYosys with Yices (for `make proof`), KLayout's Python module and Python 3. No package is installed by CI.
 
@@ -69,7 +69,7 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 | `rtl/` | SystemVerilog RTL, one module per file; `vcap.sv` is the top |
 | `models/` | behavioural models of the four SRAM macros, for simulation |
 | `tb/` | self-checking top-level testbench and the four-state check, as in release 1.2 |
-| `eco/` | ECO 1: the patch to `rtl/` and `tb/`, and the design list of the patched copy |
+| `eco/` | ECO 1: its patch to `rtl/` and `tb/`, the patch of the fixes applied after it, and the design list of the patched copy |
 | `model/`, `tests/cases/` | reference model, case generator and the generated cases |
 | `constraints/` | SDC for `func`, `shift` and the flow |
 | `flow/` | flow settings and hooks: floorplan, macros, pins, power grid, scan, clock tree |
