@@ -71,10 +71,40 @@ proc pin_net {inst_name pin_name} {
   return $net
 }
 
+# an input port is taken after its port buffer, where the flow put one
+proc port_net {name index} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    set bterm [$::block findBTerm "$name\[$index\]"]
+  }
+  if {$bterm eq "NULL"} {
+    error "eco1: no port $name $index"
+  }
+  set net [$bterm getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {[llength $loads] == 1 && [string match BUF* [[$buffer getMaster] getName]]} {
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [$iterm getNet]
+      }
+    }
+  }
+  return $net
+}
+
 proc reference_net {kind args} {
   switch $kind {
     db - new {
       return [pin_net {*}$args]
+    }
+    port {
+      return [port_net {*}$args]
     }
     default {
       error "eco1: reference $kind $args is not handled"
@@ -277,8 +307,11 @@ foreach line $patch {
     set net [$iterm getNet]
     if {[$iterm isInputSignal] && $net ne "NULL" && $net ne $scan_in && [$net getSigType] ne "CLOCK"} {
       lappend inputs $net
+      $iterm disconnect
     }
   }
+  # its own input cone, which can hold its output as an enable's feedback, goes first
+  sweep $inputs
   foreach iterm [$flop getITerms] {
     set net [$iterm getNet]
     if {![$iterm isOutputSignal] || $net eq "NULL"} continue
@@ -305,7 +338,6 @@ foreach line $patch {
   foreach net $flop_outputs {
     odb::dbNet_destroy $net
   }
-  sweep $inputs
 }
 foreach register [lsort $removed_registers] {
   note "removed register: $register"
