@@ -58,7 +58,7 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs `signoff run signoff/vcap.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement with its own placed checks, `signoff run --early` on the placed database, `scripts/check_targets.tcl`, the scan shift simulation and `make scan_enable_proof` on the stitched netlist, `make proof` and `make reset_probe`. It also runs the ECO's function groups (`signoff run signoff/vcap_eco1.toml --only lock,design,bench,coverage,mutants` on the patched copy in `build/eco1/src`) beside the release's, `make reset_probe_eco1` with the FIFO pointer probe, `make reset_probe_eco1_selftest` and `make xcheck_eco1`; `make eco1_fixes_before`, which builds the bench from ECO 1's RTL without the fixes, runs in `make signoff`. CI (`.ci/run` under `env -i` with an empty HOME) took 2,147 s on a clean clone of commit 66105a2, with release 1.2's detailed routing running on the same machine (1,892 s on 6565737 before ECO 1's checks). `make signoff` builds every stage to GDS and runs the whole sign-off and the project's own scripts (`make measure` for the trees, hold buffers, Vt share and cell counts, `make scan_shift` on the final database, `make scan_enable_proof`, which proves the hold exception to the scan data pins in `func`, `make xcheck` and `make reset_probe`, and fails at the end with the list of those that failed); `make scan_shift_selftest` breaks chains in copies of the netlist and expects the simulation to fail; `make model` runs the reference model's self-test and `make xcheck` the four-state simulation. For ECO 1, `make signoff` runs the release's sign-off and project scripts beside `make eco1_final` (patch, synthesis of the patched copy, netlist comparison, patch step and repair rounds), then `make eco1_except`, which writes the frozen table's exceptions, `signoff run signoff/vcap_eco1.toml` and the project scripts on the ECO netlist; `make handoff_eco1` builds the views from the ECO database and compares its LEF with release 1.2's. `make handoff` writes the views for chip integration from the final database and reads each one back (`doc/integration.rst`).
+It runs `signoff run signoff/vcap.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement with its own placed checks, `signoff run --early` on the placed database, `scripts/check_targets.tcl`, the scan shift simulation and `make scan_enable_proof` on the stitched netlist, `make proof` and `make reset_probe`. It also runs the ECO's function groups (`signoff run signoff/vcap_eco1.toml --only lock,design,bench,coverage,mutants` on the patched copy in `build/eco1/src`) beside the release's, `make reset_probe_eco1` with the FIFO pointer probe, `make reset_probe_eco1_selftest` and `make xcheck_eco1`; `make eco1_fixes_before`, which builds the bench from ECO 1's RTL without the fixes, runs in `make signoff`. CI (`.ci/run` under `env -i` with an empty HOME) took 1,988 s on a clean clone of commit ea70ca4, with release 1.2's detailed routing running on the same machine (1,892 s on 6565737 before ECO 1's checks). `make signoff` builds every stage to GDS and runs the whole sign-off and the project's own scripts (`make measure` for the trees, hold buffers, Vt share and cell counts, `make scan_shift` on the final database, `make scan_enable_proof`, which proves the hold exception to the scan data pins in `func`, `make xcheck` and `make reset_probe`, and fails at the end with the list of those that failed); `make scan_shift_selftest` breaks chains in copies of the netlist and expects the simulation to fail; `make model` runs the reference model's self-test and `make xcheck` the four-state simulation. For ECO 1, `make signoff` runs the release's sign-off and project scripts beside `make eco1_final` (patch, synthesis of the patched copy, netlist comparison, patch step and repair rounds), then `make eco1_except`, which writes the frozen table's exceptions, `signoff run signoff/vcap_eco1.toml` and the project scripts on the ECO netlist; `make handoff_eco1` builds the views from the ECO database and compares its LEF with release 1.2's. `make handoff` writes the views for chip integration from the final database and reads each one back (`doc/integration.rst`).
 
 Tools the project needs, all installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, SymbiYosys with Yices (for `make proof`), KLayout's Python module and Python 3. No package is installed by CI.
 
