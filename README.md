@@ -8,7 +8,7 @@ The picture is the routed design of run r29, release 1.2 (`scripts/layout_pictur
 
 **Status: signed off, release 1.2.** `make signoff` from a clean checkout built run r29: `signoff run signoff/vcap.toml` gives SIGNOFF PASS with 28 checks, every project script passes, and every project target is met, the core_clk insertion delay and skew among them (332.7 ps and 57.1 ps at SS against 350 ps and 80 ps). `signoff run signoff/vcap.toml --release` on the same database gives SIGNOFF PASS with 29 checks, the lock compared among them (`runs/r29_signoff_release.txt`), `make handoff` reads back all 13 views. On the rebuild of run r31 the same sign-off failed its rtl check (1,338 registers unmatched, cause not found), which `signoff/pending` lists; run r30's rebuild had passed it. The run records are in `runs/README.rst`.
 
-**Release 1.3 is not cut.** Release 1.3 is release 1.2 with ECO 1 and seven fixes at the ports and in the count crossing, made on release 1.2's routed database (`eco/vcap_eco1.patch`, then `eco/vcap_eco1_fixes.patch`; `signoff/vcap_eco1.toml`). The patched RTL passes sign-off's function groups, and each fix's bench phase fails on ECO 1's RTL alone (run r31). The patched design has not been laid out yet, so its sign-off, its targets and its hand-off are open rows of `signoff/pending`. The documents in `doc/` describe the patched RTL of release 1.3 and say in one place how release 1.2 behaves (interface specification, section Release 1.2).
+**Release 1.3 is not cut.** Release 1.3 is release 1.2 with ECO 1 and seven fixes at the ports and in the count crossing, made on release 1.2's routed database (`eco/vcap_eco1.patch`, then `eco/vcap_eco1_fixes.patch`; `signoff/vcap_eco1.toml`). The patched RTL passes sign-off's function groups, and each fix's bench phase fails on ECO 1's RTL alone (run r31). The patched design routes clean on release 1.2's database, but its repair rounds have not finished (run r31), so its sign-off, its targets and its hand-off are open rows of `signoff/pending`. The documents in `doc/` describe the patched RTL of release 1.3 and say in one place how release 1.2 behaves (interface specification, section Release 1.2).
 
 **RTL freeze** was declared at commit 142fed9. Two RTL changes followed, each for a review finding with a bench run that failed before it (eight outstanding write bursts, and a plain valid and ready `cfg_rx`, in commit aa35fbd); `doc/design_review.rst` names them.
 
