@@ -113,28 +113,133 @@ proc reference_net {kind args} {
 }
 set net_count 0
 
-# new registers: scan flops of the same drive, clocked, enabled and chained like the release register
-# nearest to them by name, which follows them in the chain
+# scan chains as stitched: each register's chain, and each chain's length
+proc scan_hop {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return $inst
+    }
+    if {[regexp {^(BUF|HB|DLL)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set next [scan_hop [$output getNet]]
+          if {$next ne ""} {
+            return $next
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+set chain_of [dict create]
+set chain_length [dict create]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain]} continue
+  set length 0
+  set flop [scan_hop [$bterm getNet]]
+  while {$flop ne "" && ![dict exists $chain_of [$flop getName]]} {
+    dict set chain_of [$flop getName] $chain
+    incr length
+    set flop [scan_hop [[$flop findITerm QN] getNet]]
+  }
+  dict set chain_length $chain $length
+}
+
+# the clock leaves below the buffer that lies the given number of stages above a register's own
+# leaf, descending through buffers only, so that a gated leaf stays with its gate
+proc subtree_leaves {net} {
+  set leaves {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend leaves {*}[subtree_leaves [$output getNet]]
+        }
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      set registers 1
+    }
+  }
+  if {$registers} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+proc clock_leaves {leaf levels} {
+  set net $leaf
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return [subtree_leaves $net]
+}
+
+# new registers: scan flops of the same drive, clocked, enabled and chained like a release register
+# on a clock leaf beside that of the register nearest to them by name. Of those, the one on the
+# shortest chain is taken, then the one on the least loaded leaf, so that many new registers spread
+# over the chains and the leaves.
 set added_registers {}
+set leaf_added [dict create]
 foreach line $patch {
   if {[lindex $line 0] ne "register"} continue
-  lassign $line kind name cell sibling_name
+  lassign $line kind name cell hint_name
   if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$} $cell -> size vt]} {
     error "eco1: no scan twin for $cell"
   }
+  set hint [find_inst $hint_name]
+  set best ""
+  # the search widens up the tree until the chosen chain stays within the 500 flops of a chain
+  for {set levels 1} {$levels <= 6 && ($best eq "" || [lindex $best_key 0] >= 500)} {incr levels} {
+    set best ""
+    foreach leaf [clock_leaves [[$hint findITerm CLK] getNet] $levels] {
+      set leaf_load [expr {[llength [$leaf getITerms]] + ([dict exists $leaf_added [$leaf getName]] ? [dict get $leaf_added [$leaf getName]] : 0)}]
+      foreach iterm [$leaf getITerms] {
+        set candidate [$iterm getInst]
+        if {[[$iterm getMTerm] getName] ne "CLK" || ![dict exists $chain_of [$candidate getName]]} continue
+        set key [list [dict get $chain_length [dict get $chain_of [$candidate getName]]] $leaf_load]
+        if {$best eq "" || [lindex $key 0] < [lindex $best_key 0]
+            || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+          set best $candidate
+          set best_key $key
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco1: no chained register on the clock leaves of $hint_name"
+  }
   set flop [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$vt] $name]
-  set sibling [find_inst $sibling_name]
-  $flop setLocation {*}[$sibling getLocation]
+  $flop setLocation {*}[$best getLocation]
   $flop setPlacementStatus PLACED
   foreach pin {CLK SE} {
-    [$flop findITerm $pin] connect [[$sibling findITerm $pin] getNet]
+    [$flop findITerm $pin] connect [[$best findITerm $pin] getNet]
   }
-  set chain [[$sibling findITerm SI] getNet]
+  set chain [[$best findITerm SI] getNet]
   [$flop findITerm SI] connect $chain
-  [$sibling findITerm SI] disconnect
-  [$sibling findITerm SI] connect [pin_net $name QN]
+  [$best findITerm SI] disconnect
+  [$best findITerm SI] connect [pin_net $name QN]
+  set chain_index [dict get $chain_of [$best getName]]
+  dict incr chain_length $chain_index
+  dict set chain_of $name $chain_index
+  dict incr leaf_added [[[$best findITerm CLK] getNet] getName]
   lappend added_registers $flop
-  note "register: $name SDFHx${size}_ASAP7_75t_$vt, scan and clock from $sibling_name"
+  note "register: $name SDFHx${size}_ASAP7_75t_$vt, scan and clock from [$best getName] (chain $chain_index)"
 }
 
 # copied gates, then their inputs
@@ -328,6 +433,9 @@ foreach line $patch {
     }
   }
   lappend removed_registers "[$flop getName] [[$flop getMaster] getName]"
+  if {[dict exists $chain_of [$flop getName]]} {
+    dict incr chain_length [dict get $chain_of [$flop getName]] -1
+  }
   set flop_outputs {}
   foreach iterm [$flop getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -342,6 +450,8 @@ foreach line $patch {
 foreach register [lsort $removed_registers] {
   note "removed register: $register"
 }
+note "longest scan chain: [lindex [lsort -integer -decreasing [dict values $chain_length]] 0] registers"
+
 
 foreach cell [lsort $swept] {
   note "swept: $cell"
