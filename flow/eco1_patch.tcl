@@ -46,7 +46,8 @@ foreach line [split [read $stream] "\n"] {
 close $stream
 
 remove_fillers
-# no new wire on M7, so that the released abstract stays valid
+# no new wire on M7, so that the released abstract stays valid: global routing gives M7 no capacity,
+# and a rerouted net that the detailed router still takes onto M7 is routed again below it
 set_global_routing_layer_adjustment M7 1.0
 global_route -start_incremental
 
@@ -592,6 +593,40 @@ for {set attempt 1} {1} {incr attempt} {
       odb::dbWire_destroy [$net getWire]
     }
     note "rerouted after DRT-1231: [$net getName]"
+  }
+}
+
+proc new_m7_nets {nets} {
+  set found {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [on_layers [wire_shapes $wire] {M7}]} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+# the detailed router refuses a guide above its top layer (DRT-0155), and routed nets need none, so
+# the M7 guides of the release's nets go before the second routing
+set m7_nets [new_m7_nets $rerouted]
+if {[llength $m7_nets]} {
+  foreach net $m7_nets {
+    note "routed again below M7: [$net getName]"
+    odb::dbWire_destroy [$net getWire]
+  }
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] in {M7 M8 M9}} {
+        odb::dbGuide_destroy $guide
+      }
+    }
+  }
+  if {[catch {detailed_route {*}$route_args -top_routing_layer M6} message]} {
+    note "detailed routing below M7 failed ($message), routed again with M7"
+    detailed_route {*}$route_args
+  }
+  foreach net [new_m7_nets $rerouted] {
+    note "rerouted with new M7 wiring: [$net getName]"
   }
 }
 

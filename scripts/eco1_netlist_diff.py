@@ -3,12 +3,15 @@
 
 usage: eco1_netlist_diff.py RELEASE.json PATCHED.json RELEASE_DB_CELLS.txt PATCH.txt
 
-Every net of both netlists gets a structural signature: registers, macros, ports and constants are
-leaves named as in the RTL, buffers and inverter pairs are transparent, and the inputs of symmetric
-gates are sorted. A register, macro or output whose input signature differs is an endpoint of the
-patch. The patched cone of each endpoint is copied down to the first nets that the release netlist
-also has, and those are taken from the routed database through their driving instance, which
-keeps its name from synthesis to layout.
+Every net of both netlists gets a signature, its values under 4,096 random assignments of its leaves
+(registers, macros and ports, named as in the RTL; constants are 0 or 1), computed from the cells'
+Liberty functions, and a support, the set of leaves that its cone reaches. Two nets are taken as the
+same only where both agree: the signature alone misses a leaf that changes a function only on rare
+inputs. This is a strong filter, not a proof; sign-off's equivalence check on the final netlist is
+the proof. A register, macro or output whose input differs is an endpoint of the patch. The patched
+cone of each endpoint is copied down to the first nets that the release netlist also has, and those
+are taken from the routed database through their driving instance, which keeps its name from
+synthesis to layout.
 """
 import gzip
 import hashlib
@@ -92,10 +95,12 @@ class Netlist:
                             self.driver[bit] = ("cell", name, pin, index)
         self.leaf_names = {}
         self.memo = {}
+        self.supports = {}
 
     def rename_leaves(self, names):
         self.leaf_names = names
         self.memo = {}
+        self.supports = {}
 
     def clock_name(self, name):
         if self.bit_names is None:
@@ -111,42 +116,60 @@ class Netlist:
     def constant(self, bit):
         return MASK if bit == "1" else 0
 
-    def signature(self, bit):
-        if not isinstance(bit, int):
-            return self.constant(bit)
+    # a net's value from its cone, computed once for each net: leaf() for a port or register output,
+    # gate() for a cell output from the values of the cell's inputs
+    def evaluate(self, bit, memo, leaf, gate):
         stack = [bit]
         while stack:
             top = stack[-1]
-            if top in self.memo:
+            if top in memo:
                 stack.pop()
                 continue
             source = self.driver.get(top)
             if source is None:
                 raise SystemExit(f"net bit {top} has no driver")
             if source[0] == "port":
-                self.memo[top] = leaf_value("port", source[1], source[2])
+                memo[top] = leaf("port", source[1], source[2])
                 stack.pop()
                 continue
             name, pin, index = source[1], source[2], source[3]
             cell = self.cells[name]
             if self.sequential(name):
                 key = register_key(name)
-                self.memo[top] = leaf_value("leaf", self.leaf_names.get(key, key), pin, index)
+                memo[top] = leaf("leaf", self.leaf_names.get(key, key), pin, index)
                 stack.pop()
                 continue
             inputs = [(p, b) for p, direction in sorted(cell["port_directions"].items()) if direction == "input"
                       for b in cell["connections"][p]]
-            missing = [b for p, b in inputs if isinstance(b, int) and b not in self.memo]
+            missing = [b for p, b in inputs if isinstance(b, int) and b not in memo]
             if missing:
                 stack.extend(missing)
                 continue
-            function = self.functions.get((cell["type"], pin))
-            if function is None:
-                raise SystemExit(f"no Liberty function for {cell['type']}/{pin}")
-            values = {p: self.memo[b] if isinstance(b, int) else self.constant(b) for p, b in inputs}
-            self.memo[top] = eval(function, {}, {"v": values}) & MASK
+            memo[top] = gate(cell, pin, inputs)
             stack.pop()
-        return self.memo[bit]
+        return memo[bit]
+
+    def gate_value(self, cell, pin, inputs):
+        function = self.functions.get((cell["type"], pin))
+        if function is None:
+            raise SystemExit(f"no Liberty function for {cell['type']}/{pin}")
+        values = {p: self.memo[b] if isinstance(b, int) else self.constant(b) for p, b in inputs}
+        return eval(function, {}, {"v": values}) & MASK
+
+    def signature(self, bit):
+        if not isinstance(bit, int):
+            return self.constant(bit)
+        return self.evaluate(bit, self.memo, lambda *parts: leaf_value(*parts), self.gate_value)
+
+    # the leaves (ports and register outputs, by their matched names) that a net's cone reaches
+    # through gates: a random signature can miss a leaf that changes the function only on a rare
+    # input, so two nets are taken as one only if they reach the same leaves as well
+    def support(self, bit):
+        if not isinstance(bit, int):
+            return frozenset()
+        return self.evaluate(bit, self.supports, lambda *parts: frozenset([parts]),
+                             lambda cell, pin, inputs: frozenset().union(
+                                 *(self.supports[b] for p, b in inputs if isinstance(b, int))))
 
 
 def input_pins(cell):
@@ -180,14 +203,14 @@ def main():
         by_state = {}
         for key in unmatched:
             cell = release.cells[release_registers[key]]
-            state = tuple((pin, index, release.signature(bit)) for pin, index, bit in input_pins(cell))
+            state = tuple((pin, index, release.signature(bit), release.support(bit)) for pin, index, bit in input_pins(cell))
             by_state.setdefault((cell["type"][:3], state), key)
         found = 0
         for key in added:
             if key in mapping:
                 continue
             cell = patched.cells[patched_registers[key]]
-            state = tuple((pin, index, patched.signature(bit)) for pin, index, bit in input_pins(cell))
+            state = tuple((pin, index, patched.signature(bit), patched.support(bit)) for pin, index, bit in input_pins(cell))
             match = by_state.pop((cell["type"][:3], state), None)
             if match is not None:
                 mapping[key] = match
@@ -233,7 +256,7 @@ def main():
         if source[0] != "port" and not release.sequential(source[1]) and not distinct(value):
             continue
         if source[0] == "port":
-            known.setdefault(value, ("port", source[1], str(source[2])))
+            known.setdefault(value, []).append((bit, ("port", source[1], str(source[2]))))
             continue
         name, pin, index = source[1], source[2], source[3]
         cell = release.cells[name]
@@ -244,7 +267,7 @@ def main():
         if master is None or (function_of(master) != kind and not release.sequential(name)):
             continue
         bus = len(cell["connections"][pin]) > 1
-        known.setdefault(value, ("db", db_name(name), f"{pin}[{index}]" if bus else pin))
+        known.setdefault(value, []).append((bit, ("db", db_name(name), f"{pin}[{index}]" if bus else pin)))
 
     # endpoints: register and macro inputs whose cone changed, and every input of a new register
     def database_register(key):
@@ -259,7 +282,9 @@ def main():
             continue
         old = release.cells[release_registers[mapping.get(key, key)]]
         for pin, index, bit in input_pins(cell):
-            if patched.signature(bit) != release.signature(old["connections"][pin][index]):
+            old_bit = old["connections"][pin][index]
+            if (patched.signature(bit) != release.signature(old_bit)
+                    or patched.support(bit) != release.support(old_bit)):
                 if len(cell["connections"][pin]) > 1:
                     raise SystemExit(f"macro input {name}/{pin}[{index}] changed, which the patch does not handle")
                 endpoints.append((database_register(key), pin, bit))
@@ -268,7 +293,9 @@ def main():
     for name, port in sorted(patched.ports.items()):
         if port["direction"] == "output":
             for index, bit in enumerate(port["bits"]):
-                if patched.signature(bit) != release.signature(release.ports[name]["bits"][index]):
+                old_bit = release.ports[name]["bits"][index]
+                if (patched.signature(bit) != release.signature(old_bit)
+                        or patched.support(bit) != release.support(old_bit)):
                     outputs.append((f"{name}[{index}]" if len(port["bits"]) > 1 else name, bit))
 
     # the patched cones, copied down to known nets
@@ -279,8 +306,9 @@ def main():
         if not isinstance(bit, int):
             return ["const", bit]
         value = patched.signature(bit)
-        if value in known:
-            return list(known[value])
+        for release_bit, ref in known.get(value, []):
+            if release.support(release_bit) == patched.support(bit):
+                return list(ref)
         source = patched.driver[bit]
         if source[0] == "port":
             return ["port", source[1], str(source[2])]
