@@ -316,12 +316,13 @@ test_clk        Shift and capture clock, 100 MHz
 ==============  ===============================================================================
 
 All flops except the reset synchronizers are scan flops, 15,363 on run r15 and 15,364 on r21. The
-chains follow placement, so their contents can change from one run to the next and the patterns
-are generated from the release netlist. Release 1.3 is made as an ECO on the routed database of
-release 1.2 and has 10 more flops, the open-handshake registers of FIFO sides whose resets now
-differ (Urtica-VCAP specification, section Scan and test). They were added as scan flops in the
-chains of their neighbours, so some chains of release 1.3 are longer than those below, by up to
-five flops. ``make scan_shift`` on the ECO database traces their lengths. The lengths on r15, traced from each ``scan_out``:
+chains follow placement, so their contents can change from one run to the next and the patterns are
+generated from the release netlist. Release 1.3 is made as an ECO on the routed database of release
+1.2, with 81 more flops and 32 fewer (Urtica-VCAP specification, section Scan and test). The added
+flops go into the chains of flops on nearby clock leaves, each into the shortest such chain, so
+some chains of release 1.3 are longer than those below, up to the limit of 500 flops. ``make
+scan_shift`` on the ECO database traces their lengths. The lengths on r15, traced from each
+``scan_out``:
 
 =========  =================  ==============================================
 Chains     Flops per chain    Clock trees
