@@ -596,6 +596,17 @@ for {set attempt 1} {1} {incr attempt} {
   }
 }
 
+proc m7_shapes {net} {
+  set shapes {}
+  if {[$net getWire] ne "NULL"} {
+    foreach shape [wire_shapes [$net getWire]] {
+      if {[on_layers [list $shape] {M7}]} {
+        lappend shapes $shape
+      }
+    }
+  }
+  return $shapes
+}
 proc new_m7_nets {nets} {
   set found {}
   foreach net $nets {
@@ -606,27 +617,46 @@ proc new_m7_nets {nets} {
   }
   return $found
 }
-# the detailed router refuses a guide above its top layer (DRT-0155), and routed nets need none, so
-# the M7 guides of the release's nets go before the second routing
+# the detailed router takes its top layer from set_routing_layers, refuses a guide above it
+# (DRT-0155) and one that leaves a net's guides in pieces (DRT-0218), so for the second routing the
+# M7 guides of the release's routed nets move to M6, where they still join their neighbours
 set m7_nets [new_m7_nets $rerouted]
 if {[llength $m7_nets]} {
   foreach net $m7_nets {
     note "routed again below M7: [$net getName]"
     odb::dbWire_destroy [$net getWire]
   }
+  set m6 [[$db getTech] findLayer M6]
+  set m7_held [dict create]
   foreach net [$block getNets] {
     foreach guide [$net getGuides] {
-      if {[[$guide getLayer] getName] in {M7 M8 M9}} {
+      if {[[$guide getLayer] getName] eq "M7"} {
+        if {![dict exists $m7_held [$net getName]] && [$net getWire] ne "NULL"} {
+          dict set m7_held [$net getName] [llength [m7_shapes $net]]
+        }
+        set box [$guide getBox]
+        set congested [$guide isCongested]
         odb::dbGuide_destroy $guide
+        odb::dbGuide_create $net $m6 $m6 $box $congested
       }
     }
   }
-  if {[catch {detailed_route {*}$route_args -top_routing_layer M6} message]} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M6
+  if {[catch {detailed_route {*}$route_args} message]} {
     note "detailed routing below M7 failed ($message), routed again with M7"
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     detailed_route {*}$route_args
   }
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   foreach net [new_m7_nets $rerouted] {
     note "rerouted with new M7 wiring: [$net getName]"
+  }
+  # the routed nets keep their M7 wiring
+  dict for {name count} $m7_held {
+    if {[llength [m7_shapes [$block findNet $name]]] != $count} {
+      write_db $::env(RESULTS_DIR)/5_4_eco1_patch-failed.odb
+      error "eco1: the M7 wiring of $name changed in the second routing"
+    }
   }
 }
 
