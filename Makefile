@@ -369,6 +369,7 @@ eco1_bench_release: eco1_src
 # each fix's bench phase alone, and the count probe, on ECO 1's RTL without eco/vcap_eco1_fixes.patch:
 # every one must fail there
 ECO1_FIX_PHASES = "replay:write address after data" "packets:InfoFrame three cycles ahead" \
+  "packets:InfoFrame ninth word with the vid_vs rise" \
   "packets:InfoFrame late into the next frame" "packets:packet counts after a reset" \
   "packets:core reset during InfoFrames" "config:short reset pulses"
 ECO1_COUNTS = write_errors read_errors lost_pixels pkt_overflow pkt_late pkt_malformed

@@ -141,9 +141,8 @@ The rules for packets are:
   also starts the next one. A word without sop in the cycle after the ninth word also makes the
   packet malformed; a later one starts a malformed packet.
 - A kept InfoFrame must end at least three ``vid_clk`` cycles before the first active cycle of
-  its frame, and four if its ninth word comes in the cycle in which ``vid_vs`` rises. Its words
-  enter the ingress FIFO ahead of pixels, so a pixel word that meets them is lost and the frame
-  is dropped.
+  its frame. Its words enter the ingress FIFO ahead of pixels, so a pixel word that meets them
+  is lost and the frame is dropped.
 
 Pixels and packets are never back-pressured. When the ingress FIFO cannot take a pixel word,
 the word is lost and the frame is dropped. LOST_PIXELS grows by 4 for each lost word, one step
