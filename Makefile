@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
   OUTLINE_TCL=$(abspath $(OUTLINE_TCL))
 STAGE = STAGE_SETTINGS="$(DONT_USE) $(VERILOG_FILES)" scripts/stage.sh
 
-.PHONY: all synth outline floorplan global_place place cts global_route route eco final eco1_src eco1_synth \
+.PHONY: all synth outline floorplan global_place place cts global_route route eco final eco1_src eco1_synth eco1_m7 \
   eco1_diff eco1_place eco1 eco1_final eco1_except eco1_bench_release eco1_fixes_before early place_checks check_targets \
   test signoff measure scan_shift scan_shift_selftest scan_enable_proof scan_enable_proof_selftest handoff handoff_eco1 proof model xcheck \
   reset_probe xcheck_eco1 reset_probe_eco1 reset_probe_eco1_selftest clean
@@ -169,10 +169,21 @@ eco1: eco1_place
 	  $(STAMPS)/eco1_place flow/config.mk flow/eco.tcl flow/eco1_rounds.tcl scripts/eco_parasitics.tcl \
 	  scripts/eco_slew.tcl scripts/measure_common.tcl constraints/vcap_flow.sdc constraints/vcap_func.sdc
 
-eco1_final: eco1
+# nets that the patch step's or the rounds' detailed routing took onto M7 are routed again in a session
+# whose top routing layer is M6 from the start; the rounds' database is rewritten in place only when
+# such nets exist, and the stage stops if a release net's M7 wiring changed
+eco1_m7: eco1
+	$(STAGE) $(STAMPS)/eco1_m7 $(ECO1_RESULTS)/5_route.odb \
+	  "RELEASE_ODB=$(RELEASE_RESULTS)/6_final.odb ODB=$(ECO1_RESULTS)/5_route.odb REPORT=$(ECO1)/eco1_m7.rpt \
+	     DRC=$(ECO1)/eco1_m7_drc.rpt MIN_LAYER=M2 TOP_LAYER=M6 \
+	     $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/eco1_m7.tcl > $(ECO1)/eco1_m7.log 2>&1 || \
+	   { tail -20 $(ECO1)/eco1_m7.log; exit 1; }; cat $(ECO1)/eco1_m7.rpt" \
+	  $(STAMPS)/eco1 $(RELEASE_STAMP) flow/eco1_m7.tcl flow/wire_shapes.tcl
+
+eco1_final: eco1_m7
 	$(STAGE) $(STAMPS)/eco1_final $(ECO1_RESULTS)/6_final.gds \
 	  "$(ECO1_ORFS) do-finish do-gds" \
-	  $(STAMPS)/eco1 flow/config.mk
+	  $(STAMPS)/eco1_m7 flow/config.mk
 
 # the frozen table's exceptions, from the released and the ECO database; signoff/vcap_eco1_swept.toml
 # is the committed copy, which sign-off compares with this one ([[rebuilt]])

@@ -348,11 +348,16 @@ E-4    The first planned probe, in       medium    The probe checks read       m
 E-5    The planned frozen table rejects  medium    The swept gates are listed  signoff run
        the ECO's own steps. Sweeping               under the frozen table's    signoff/vcap_eco1.toml
        dead gates removes start cells,             exceptions with their       (frozen check with M7
-       which the placement item counts.            reason. M7 gets no global   among its layers), and
-       The new ``core_closing`` branch             routing capacity, so no     the LEF of the ECO
-       starts beside the core_clk trunk            changed net is routed on    database compared with
-       on M6 and M7, and incremental               it. Holding M7's nets as    release 1.2's (run r30,
-       routing moves neighbouring trunk            special wiring was tried    not yet run)
-       wires even when they are fixed.             and left violations that
-                                                   the router did not clear.
+       which the placement item counts.            reason. M7 gets no global   among its layers), make
+       The new ``core_closing`` branch             routing capacity, and a     eco1_m7, and the LEF of
+       starts beside the core_clk trunk            changed net that the        the ECO database compared
+       on M6 and M7, and incremental               detailed router still       with release 1.2's (make
+       routing moves neighbouring trunk            takes onto M7 is routed     handoff_eco1)
+       wires even when they are fixed.             again in a session whose
+                                                   top routing layer is M6
+                                                   (make eco1_m7). Holding
+                                                   M7's nets as special
+                                                   wiring was tried and left
+                                                   violations that the router
+                                                   did not clear.
 =====  ================================  ========  ==========================  =========================

@@ -420,14 +420,14 @@ sop later than that starts a malformed packet.
 
 A kept packet is written as three FIFO words, which take priority over pixels. Its groups are
 loaded with the ninth word, and the first is written in the commit cycle. The FRAME_START word
-is written in the frame start cycle itself, the ingress's first cycle with the new ``vid_vs``
-level, so that it never takes a commit cycle. It waits for the next free write, ahead of every
-other word, only while an earlier FRAME_START word is still waiting or the last pixel word of
-the frame before takes that cycle; lines are at least four cycles apart, so such a wait still
-leaves the groups their cycles. A kept packet must therefore end at least three ``vid_clk``
-cycles before the first active pixel of its frame, or a pixel word finds the FIFO busy and is
-lost. A frame start cuts the groups still owed of an earlier packet, and the frame before it is
-dropped as damaged.
+is written in the cycle in which the ingress detects the rising edge of ``vid_vs``, ahead of the
+commit cycle of a packet whose ninth word came with that edge. It waits for the next free write,
+ahead of every other word, only while an earlier FRAME_START word is still waiting or the last
+pixel word of the frame before takes that cycle; lines are at least four cycles apart, so such a
+wait still leaves the groups their cycles. A kept packet must therefore end at least three
+``vid_clk`` cycles before the first active pixel of its frame, or a pixel word finds the FIFO
+busy and is lost. A frame start cuts the groups still owed of an earlier packet, and the frame
+before it is dropped as damaged.
 
 When the FIFO cannot take a pixel word, the word is lost and an ABORT word follows as soon as
 there is room. ``lost_pixels`` is a 16-bit counter. It adds 4 per lost word through a backlog,
