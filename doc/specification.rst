@@ -870,16 +870,16 @@ change of tree. Every clock gate is an ICG cell whose test enable is ``scan_en``
 on a flop that samples another domain.
 
 Release 1.3 is made as an ECO on the routed database of release 1.2, so its flops are release 1.2's
-with these changes. 81 flops are added as scan flops: the configuration unit's held copies of the
-vid and mem counts (72; interface specification, section Status counters) and nine open-handshake
-registers of FIFO sides whose resets now differ, which release 1.2's synthesis had merged
-(``u_config.u_config_request`` ``read_open[4]`` and ``write_open[3]``,
-``u_config.u_config_response`` ``read_open[0]`` to ``[2]`` and ``write_open[0]`` to ``[3]``). The
-32 flops of ``u_ingress.packet[8]`` are removed, since the ninth word of an InfoFrame now goes
-straight to its group. The five registers of ``u_read_staging.write_open`` reuse the AXI4 master's
-five address-handshake registers, which the master no longer has. Each added flop takes its clock
-leaf, scan enable and chain place from a flop of release 1.2 on a nearby leaf of the same tree,
-choosing the shortest chain, so chains of release 1.3 hold up to 500 flops.
+with these changes. 81 flops are added as scan flops: the configuration unit's held binary copies of
+the vid and mem counts (72; interface specification, section Status counters) and nine
+open-handshake registers of FIFO sides whose resets now differ, which release 1.2's synthesis had
+merged (``u_config.u_config_request`` ``read_open[4]`` and ``write_open[3]``,
+``u_config.u_config_response`` ``read_open[0]`` to ``[2]`` and ``write_open[0]`` to ``[3]``). The 32
+flops of ``u_ingress.packet[8]`` are removed, since the ninth word of an InfoFrame now goes straight
+to its group. The five registers of ``u_read_staging.write_open`` reuse the AXI4 master's five
+address-handshake registers, which the master no longer has. Each added flop takes its clock leaf,
+scan enable and chain place from a flop of release 1.2 on a nearby leaf of the same tree, choosing
+the shortest chain, so chains of release 1.3 hold up to 500 flops.
 
 In the RTL each scan output is ``scan_out[i] = scan_en & scan_in[i]`` through one
 ``vcap_scan_out_gate`` per bit, so it is constant in ``func``. The scan stitching later puts
