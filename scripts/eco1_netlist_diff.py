@@ -1,23 +1,32 @@
 #!/usr/bin/env python3
-"""Functional patch between two synthesized netlists of the same RTL tree.
+"""Functional patch between two synthesized netlists of the same RTL tree, with its proof.
 
-usage: eco1_netlist_diff.py RELEASE.json PATCHED.json RELEASE_DB_CELLS.txt PATCH.txt
+usage: [PROOF_JOBS=6] eco1_netlist_diff.py RELEASE.json PATCHED.json RELEASE_DB_CELLS.txt PATCH.txt LIBERTY...
 
 Every net of both netlists gets a signature, its values under 4,096 random assignments of its leaves
 (registers, macros and ports, named as in the RTL; constants are 0 or 1), computed from the cells'
-Liberty functions, and a support, the set of leaves that its cone reaches. Two nets are taken as the
-same only where both agree: the signature alone misses a leaf that changes a function only on rare
-inputs. This is a strong filter, not a proof; sign-off's equivalence check on the final netlist is
-the proof. A register, macro or output whose input differs is an endpoint of the patch. The patched
-cone of each endpoint is copied down to the first nets that the release netlist also has, and those
-are taken from the routed database through their driving instance, which keeps its name from
-synthesis to layout.
+Liberty functions, and a support, the set of leaves that its cone reaches. A register, macro or output
+whose input differs in either is an endpoint of the patch. The patched cone of each endpoint is copied
+down to the first nets that the release netlist also has (same signature and support), and those are
+taken from the routed database through their driving instance, which keeps its name from synthesis to
+layout.
+
+Signatures and supports only select; they prove nothing (run r33: u_ingress.abort_pending kept its
+release cone although its next state had changed). So the release netlist with the patch applied is
+proved against the patched netlist before the patch is written: both are cut at their registers,
+macros and ports, and Yosys's equiv_simple compares every register and macro input and every output
+(PATCH.txt.proof/ holds each round's netlists, scripts and logs). A point that differs becomes an
+endpoint; an endpoint that still differs has its cone copied gate by gate down to registers and ports;
+the proof then runs again, up to four rounds. A point that differs after that, or a proof that stops
+or whose summary does not count every point, stops the script without a patch.
 """
 import gzip
 import hashlib
 import json
+import os
 import random
 import re
+import subprocess
 import sys
 from collections import Counter
 
@@ -39,6 +48,7 @@ def db_name(name):
 
 
 WIDTH = 4096
+PROOF_JOBS = int(os.environ.get("PROOF_JOBS", "6"))
 MASK = (1 << WIDTH) - 1
 
 
@@ -180,7 +190,8 @@ def input_pins(cell):
 
 def main():
     release_path, patched_path, cells_path, patch_path = sys.argv[1:5]
-    functions = read_functions(sys.argv[5:])
+    libraries = sys.argv[5:]
+    functions = read_functions(libraries)
     release = Netlist(release_path, functions)
     patched = Netlist(patched_path, functions)
     db_cells = {}
@@ -269,68 +280,241 @@ def main():
         bus = len(cell["connections"][pin]) > 1
         known.setdefault(value, []).append((bit, ("db", db_name(name), f"{pin}[{index}]" if bus else pin)))
 
-    # endpoints: register and macro inputs whose cone changed, and every input of a new register
+    # endpoints: register and macro inputs whose cone changed, and every input of a new register;
+    # forced holds those that the proof below found different although signature and support agree
     def database_register(key):
         return db_name(release_registers[mapping.get(key, key)])
 
-    endpoints = []
-    for key, name in sorted(patched_registers.items()):
-        cell = patched.cells[name]
-        if key in new_registers:
+    def find_endpoints(forced):
+        endpoints = []
+        for key, name in sorted(patched_registers.items()):
+            cell = patched.cells[name]
+            if key in new_registers:
+                for pin, index, bit in input_pins(cell):
+                    endpoints.append((key, database_register_or_new(key), pin, index, bit))
+                continue
+            old = release.cells[release_registers[mapping.get(key, key)]]
             for pin, index, bit in input_pins(cell):
-                endpoints.append((db_name(name), pin, bit))
-            continue
-        old = release.cells[release_registers[mapping.get(key, key)]]
-        for pin, index, bit in input_pins(cell):
-            old_bit = old["connections"][pin][index]
-            if (patched.signature(bit) != release.signature(old_bit)
-                    or patched.support(bit) != release.support(old_bit)):
-                if len(cell["connections"][pin]) > 1:
-                    raise SystemExit(f"macro input {name}/{pin}[{index}] changed, which the patch does not handle")
-                endpoints.append((database_register(key), pin, bit))
-    # an output port whose cone changed takes the new cone at the input of its port buffer
-    outputs = []
-    for name, port in sorted(patched.ports.items()):
-        if port["direction"] == "output":
-            for index, bit in enumerate(port["bits"]):
-                old_bit = release.ports[name]["bits"][index]
-                if (patched.signature(bit) != release.signature(old_bit)
+                old_bit = old["connections"][pin][index]
+                if ((key, pin, index) in forced or patched.signature(bit) != release.signature(old_bit)
                         or patched.support(bit) != release.support(old_bit)):
-                    outputs.append((f"{name}[{index}]" if len(port["bits"]) > 1 else name, bit))
+                    if len(cell["connections"][pin]) > 1:
+                        raise SystemExit(f"macro input {name}/{pin}[{index}] changed, which the patch does not handle")
+                    endpoints.append((key, database_register(key), pin, index, bit))
+        # an output port whose cone changed takes the new cone at the input of its port buffer
+        outputs = []
+        for name, port in sorted(patched.ports.items()):
+            if port["direction"] == "output":
+                for index, bit in enumerate(port["bits"]):
+                    old_bit = release.ports[name]["bits"][index]
+                    if ((name, "", index) in forced or patched.signature(bit) != release.signature(old_bit)
+                            or patched.support(bit) != release.support(old_bit)):
+                        outputs.append((name, index, f"{name}[{index}]" if len(port["bits"]) > 1 else name, bit))
+        return endpoints, outputs
 
-    # the patched cones, copied down to known nets
-    created = {}
-    order = []
+    def database_register_or_new(key):
+        return db_name(patched_registers[key])
 
-    def reference(bit):
-        if not isinstance(bit, int):
-            return ["const", bit]
-        value = patched.signature(bit)
-        for release_bit, ref in known.get(value, []):
-            if release.support(release_bit) == patched.support(bit):
-                return list(ref)
-        source = patched.driver[bit]
-        if source[0] == "port":
-            return ["port", source[1], str(source[2])]
-        name, pin = source[1], source[2]
-        cell = patched.cells[name]
-        if patched.sequential(name):
-            if register_key(name) in new_registers:
-                return ["new", db_name(name), pin]
-            raise SystemExit(f"register output {name}/{pin} has no match in the release")
-        inputs = [(p, b) for p, direction in sorted(cell["port_directions"].items()) if direction == "input"
-                  for b in cell["connections"][p]]
-        if function_of(cell["type"]) == "BUF":
-            return reference(inputs[0][1])
-        if name not in created:
-            created[name] = f"eco1_{len(created) + 1}"
-            connections = [(p, reference(b)) for p, b in inputs]
-            order.append((created[name], cell["type"], connections))
-        return ["new", created[name], pin]
+    # the patched cones, copied down to known nets; in a cone marked strict only ports and register
+    # outputs are taken from the release, every gate is copied
+    def build(endpoints, outputs, strict):
+        created = {}
+        order = []
 
-    sys.setrecursionlimit(100000)
-    endpoint_lines = [["endpoint", inst, pin] + reference(bit) for inst, pin, bit in endpoints]
-    output_lines = [["output", port] + reference(bit) for port, bit in outputs]
+        def reference(bit, exact):
+            if not isinstance(bit, int):
+                return ["const", bit]
+            value = patched.signature(bit)
+            for release_bit, ref in known.get(value, []):
+                if exact and ref[0] == "db" and not release.sequential(release.driver[release_bit][1]):
+                    continue
+                if release.support(release_bit) == patched.support(bit):
+                    return list(ref)
+            source = patched.driver[bit]
+            if source[0] == "port":
+                return ["port", source[1], str(source[2])]
+            name, pin = source[1], source[2]
+            cell = patched.cells[name]
+            if patched.sequential(name):
+                if register_key(name) in new_registers:
+                    return ["new", db_name(name), pin]
+                raise SystemExit(f"register output {name}/{pin} has no match in the release")
+            inputs = [(p, b) for p, direction in sorted(cell["port_directions"].items()) if direction == "input"
+                      for b in cell["connections"][p]]
+            if function_of(cell["type"]) == "BUF":
+                return reference(inputs[0][1], exact)
+            tag = (name, exact)
+            if tag not in created:
+                created[tag] = f"eco1_{len(created) + 1}"
+                connections = [(p, reference(b, exact)) for p, b in inputs]
+                order.append((created[tag], cell["type"], connections))
+            return ["new", created[tag], pin]
+
+        endpoint_refs = [(key, inst, pin, index, reference(bit, (key, pin, index) in strict))
+                         for key, inst, pin, index, bit in endpoints]
+        output_refs = [(name, index, port, reference(bit, (name, "", index) in strict))
+                       for name, index, port, bit in outputs]
+        return order, endpoint_refs, output_refs
+
+    # the proof: the release netlist with the patch applied against the patched netlist, both cut at
+    # their registers, macros and ports (registers matched by the names above), every register and
+    # macro input and every output compared by Yosys's equivalence checker from the cells' Liberty
+    # functions. A point that differs is made an endpoint, or its cone is copied gate by gate, and the
+    # proof runs again; one that still differs, or a proof that does not finish, stops the patch.
+    db_bits = {}
+    for value, entries in known.items():
+        for bit, ref in entries:
+            db_bits[tuple(ref)] = bit
+    new_by_db = {db_name(patched_registers[key]): key for key in new_registers}
+    proof_dir = patch_path + ".proof"
+    os.makedirs(proof_dir, exist_ok=True)
+
+    def leaf_port(leaves, parts):
+        if parts not in leaves:
+            leaves[parts] = f"l{len(leaves)}"
+        return leaves[parts]
+
+    def netlist_nets(netlist, prefix, leaves, key_of, body):
+        # every combinational cell of a netlist as an instance, every port and register output as a leaf
+        def net(bit):
+            return f"{prefix}{bit}" if isinstance(bit, int) else ("1'b1" if bit == "1" else "1'b0")
+        wires = set()
+        for bit, source in netlist.driver.items():
+            wires.add(bit)
+            if source[0] == "port":
+                body.append(f"assign {net(bit)} = {leaf_port(leaves, ('port', source[1], source[2]))};")
+            elif netlist.sequential(source[1]):
+                body.append(f"assign {net(bit)} = {leaf_port(leaves, ('leaf', key_of(source[1]), source[2], source[3]))};")
+        for name, cell in netlist.cells.items():
+            if netlist.sequential(name):
+                continue
+            pins = []
+            for pin, bits in sorted(cell["connections"].items()):
+                for bit in bits:
+                    if isinstance(bit, int):
+                        wires.add(bit)
+                text = net(bits[0]) if len(bits) == 1 else "{" + ", ".join(net(b) for b in reversed(bits)) + "}"
+                pins.append(f".{pin}({text})")
+            body.append(f"{cell['type']} {prefix}c{len(body)} ({', '.join(pins)});")
+        return net, [f"wire {prefix}{bit};" for bit in sorted(wires)]
+
+    def prove(endpoint_refs, output_refs, order, round_index):
+        leaves = {}
+        points = []
+        gold_body, gate_body = [], []
+        gold_net, gold_wires = netlist_nets(patched, "p", leaves,
+                                            lambda name: mapping.get(register_key(name), register_key(name)), gold_body)
+        gate_net, gate_wires = netlist_nets(release, "r", leaves, register_key, gate_body)
+        for name, type_, connections in order:
+            pins = []
+            for pin, ref in connections:
+                pins.append(f".{pin}({gate_ref(ref, leaves, gate_net)})")
+            outputs = [p for p, d in functions_pins(type_) if d == "output"]
+            for pin in outputs:
+                gate_wires.append(f"wire w_{name}_{pin};")
+                pins.append(f".{pin}(w_{name}_{pin})")
+            gate_body.append(f"{type_} g_{name} ({', '.join(pins)});")
+        by_endpoint = {(key, pin, index): ref for key, inst, pin, index, ref in endpoint_refs}
+        by_output = {(name, index): ref for name, index, port, ref in output_refs}
+        for key, name in sorted(patched_registers.items()):
+            cell = patched.cells[name]
+            for pin, index, bit in input_pins(cell):
+                ref = by_endpoint.get((key, pin, index))
+                if ref is not None:
+                    gate = gate_ref(ref, leaves, gate_net)
+                elif key in new_registers:
+                    raise SystemExit(f"new register {name} input {pin} has no patch")
+                else:
+                    gate = gate_net(release.cells[release_registers[mapping.get(key, key)]]["connections"][pin][index])
+                points.append(((key, pin, index), gold_net(bit), gate))
+        for name, port in sorted(patched.ports.items()):
+            if port["direction"] == "output":
+                for index, bit in enumerate(port["bits"]):
+                    ref = by_output.get((name, index))
+                    gate = gate_ref(ref, leaves, gate_net) if ref is not None else gate_net(release.ports[name]["bits"][index])
+                    points.append(((name, "", index), gold_net(bit), gate))
+        inputs = sorted(leaves.values(), key=lambda p: int(p[1:]))
+        # the points in parts, one Yosys run each, side by side
+        parts = [list(range(len(points)))[i::PROOF_JOBS] for i in range(PROOF_JOBS)]
+        jobs = []
+        for part_index, part in enumerate(parts):
+            stem = os.path.join(proof_dir, f"round{round_index}_{part_index}")
+            ports = ", ".join(inputs + [f"o{i}" for i in part])
+            header = [f"input {port};" for port in inputs] + [f"output o{i};" for i in part]
+            with open(stem + ".v", "w") as stream:
+                stream.write(f"// generated by scripts/eco1_netlist_diff.py: proof round {round_index}, part {part_index}\n")
+                for module, wires, body, side in (("gold", gold_wires, gold_body, 1), ("gate", gate_wires, gate_body, 2)):
+                    stream.write(f"module {module} ({ports});\n" + "\n".join(header + wires + body) + "\n")
+                    for i in part:
+                        stream.write(f"assign o{i} = {points[i][side]};\n")
+                    stream.write("endmodule\n")
+            with open(stem + ".ys", "w") as stream:
+                for library in libraries:
+                    stream.write(f"read_liberty -ignore_miss_func {library}\n")
+                stream.write(f"read_verilog {stem}.v\nhierarchy -check\nflatten\nopt_clean\n"
+                             "equiv_make gold gate equiv\nhierarchy -top equiv\nopt_clean\nequiv_simple\nequiv_status\n")
+            jobs.append((stem, part, subprocess.Popen(["yosys", "-q", "-l", stem + ".log", "-s", stem + ".ys"],
+                                                      stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)))
+        failed = set()
+        for stem, part, job in jobs:
+            status = job.wait()
+            text = open(stem + ".log").read()
+            if status != 0:
+                raise SystemExit(f"eco1_netlist_diff: the proof stopped (yosys status {status}), see {stem}.log")
+            match = re.search(r"Found (\d+) \$equiv cells in equiv:\s*\n\s*Of those cells (\d+) are proven and (\d+) are unproven", text)
+            if not match or int(match.group(1)) != len(part):
+                raise SystemExit(f"eco1_netlist_diff: the proof's summary is missing or does not count {len(part)} points, see {stem}.log")
+            named = set()
+            for name in re.findall(r"Unproven \$equiv \S+: \\?(\S+)_gold \\?\S+_gate", text):
+                named.add(points[int(name[1:])][0])
+            if len(named) != int(match.group(3)):
+                raise SystemExit(f"eco1_netlist_diff: {match.group(3)} unproven points, {len(named)} named, see {stem}.log")
+            failed |= named
+        return len(points), failed
+
+    def gate_ref(ref, leaves, gate_net):
+        kind = ref[0]
+        if kind == "const":
+            return "1'b1" if ref[1] == "1" else "1'b0"
+        if kind == "port":
+            return leaf_port(leaves, ("port", ref[1], int(ref[2])))
+        if kind == "db":
+            return gate_net(db_bits[tuple(ref)])
+        if ref[1] in new_by_db:
+            return leaf_port(leaves, ("leaf", new_by_db[ref[1]], ref[2], 0))
+        return f"w_{ref[1]}_{ref[2]}"
+
+    def functions_pins(type_):
+        return cell_pins[type_]
+
+    cell_pins = {}
+    for netlist in (release, patched):
+        for cell in netlist.cells.values():
+            cell_pins.setdefault(cell["type"], sorted(cell["port_directions"].items()))
+
+    forced, strict = set(), set()
+    for round_index in range(1, 5):
+        endpoints, outputs = find_endpoints(forced)
+        order, endpoint_refs, output_refs = build(endpoints, outputs, strict)
+        count, failed = prove(endpoint_refs, output_refs, order, round_index)
+        print(f"proof round {round_index}: {count} points, {len(failed)} differ"
+              + "".join(f"\nproof round {round_index} differs: {k}/{p}[{i}]" for k, p, i in sorted(failed)))
+        if not failed:
+            break
+        is_endpoint = {(key, pin, index) for key, inst, pin, index, bit in endpoints}
+        is_endpoint |= {(name, "", index) for name, index, port, bit in outputs}
+        for point in failed:
+            if point in is_endpoint:
+                if point in strict:
+                    raise SystemExit(f"eco1_netlist_diff: {point} differs with its cone copied gate by gate")
+                strict.add(point)
+            else:
+                forced.add(point)
+    else:
+        raise SystemExit("eco1_netlist_diff: the patch still differs from the patched netlist after four proof rounds")
+
+    endpoint_lines = [["endpoint", inst, pin] + ref for key, inst, pin, index, ref in endpoint_refs]
+    output_lines = [["output", port] + ref for name, index, port, ref in output_refs]
     # a new register takes its clock leaf, scan enable and chain place from the release register of
     # the same clock that is nearest to it by name
     lines = []
@@ -363,9 +547,9 @@ def main():
         print(f"new register: {patched_registers[key]}")
     for key in removed_registers:
         print(f"removed register: {release_registers[key]}")
-    for inst, pin, bit in endpoints:
+    for key, inst, pin, index, bit in endpoints:
         print(f"endpoint: {inst}/{pin}")
-    for port, bit in outputs:
+    for name, index, port, bit in outputs:
         print(f"output: {port}")
 
 
