@@ -105,8 +105,10 @@ final: eco
 
 # ECO 1: a functional fix of the released database. eco/vcap_eco1.patch is applied to a copy of rtl/
 # and tb/, the patched RTL is synthesized with the release's script, the registers whose next state
-# changed are found by comparing the two netlists, and their cones are copied into a copy of the
-# released database, then placed, routed and repaired with no new wire on M7
+# changed are found by comparing the two netlists, the patch is proved against the patched netlist
+# (scripts/eco1_netlist_diff.py), and the cones are copied into a copy of the released database, then
+# placed, routed and repaired with no new wire on M7 and with the clock trunks' spacing kept
+# (flow/eco_clearance.tcl)
 ECO1 = build/eco1
 ECO1_SRC = $(ECO1)/src
 ECO1_FLOW = $(ECO1)/flow
@@ -161,12 +163,12 @@ eco1_place: eco1_diff
 	  "mkdir -p $(ECO1_PATCH_RESULTS) && $(ORFS) FLOW_VARIANT=eco1_patch \
 	     ECO1_START_ODB=$(abspath $(RELEASE_RESULTS))/6_final.odb ECO1_PATCH=$(abspath $(ECO1))/patch/patch.txt \
 	     run RUN_SCRIPT=$(CURDIR)/flow/eco1_patch.tcl RUN_LOG_NAME_STEM=5_4_eco1_patch" \
-	  $(STAMPS)/eco1_diff flow/config.mk flow/eco1_patch.tcl flow/wire_shapes.tcl
+	  $(STAMPS)/eco1_diff flow/config.mk flow/eco1_patch.tcl flow/wire_shapes.tcl flow/eco_clearance.tcl
 
 eco1: eco1_place
 	$(STAGE) $(STAMPS)/eco1 $(ECO1_RESULTS)/5_route.odb \
 	  "$(call ECO_ROUNDS,$(ECO1_RESULTS),$(ECO1_ORFS),$(ECO1_PATCH_RESULTS),$(ECO1_SYNTH),flow/eco1_rounds.tcl)" \
-	  $(STAMPS)/eco1_place flow/config.mk flow/eco.tcl flow/eco1_rounds.tcl scripts/eco_parasitics.tcl \
+	  $(STAMPS)/eco1_place flow/config.mk flow/eco.tcl flow/eco1_rounds.tcl flow/eco_clearance.tcl scripts/eco_parasitics.tcl \
 	  scripts/eco_slew.tcl scripts/measure_common.tcl constraints/vcap_flow.sdc constraints/vcap_func.sdc
 
 # nets that the patch step's or the rounds' detailed routing took onto M7 are routed again in a session
@@ -178,7 +180,7 @@ eco1_m7: eco1
 	     DRC=$(ECO1)/eco1_m7_drc.rpt MIN_LAYER=M2 TOP_LAYER=M6 \
 	     $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/eco1_m7.tcl > $(ECO1)/eco1_m7.log 2>&1 || \
 	   { tail -20 $(ECO1)/eco1_m7.log; exit 1; }; cat $(ECO1)/eco1_m7.rpt" \
-	  $(STAMPS)/eco1 $(RELEASE_STAMP) flow/eco1_m7.tcl flow/wire_shapes.tcl
+	  $(STAMPS)/eco1 $(RELEASE_STAMP) flow/eco1_m7.tcl flow/wire_shapes.tcl flow/eco_clearance.tcl
 
 eco1_final: eco1_m7
 	$(STAGE) $(STAMPS)/eco1_final $(ECO1_RESULTS)/6_final.gds \

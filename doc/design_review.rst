@@ -7,8 +7,9 @@ changed reset and packet rules were reviewed again in the same way (R2-1 to R2-5
 read the requirements and the specification as built (R3-1 to R3-5), and the routed runs r13 and
 r15 were reviewed against sign-off (L-1 to L-11). Probes of the configuration path and sign-off's
 exceptions note gave P-1 to P-3, the run records of release 1.1 gave L-12 to L-15, and those of
-the rework after it L-16. The review of ECO 1, the change for release 1.3, gave E-1 to E-5. Every
-finding but P-3, a request for a proof, was shown with a failing case.
+the rework after it L-16. The review of ECO 1, the change for release 1.3, gave E-1 to E-5, and sign-off on its layout of
+run r33 gave E-6 and E-7. Every finding but P-3, a request for a proof, was shown with a failing
+case.
 The fix column gives the design as it now stands, and the last column names the testbench run
 (by its ``+test=`` name), script or run record that covers it. The four reset runs and the drops
 and pool runs named in the older rows are now the merged runs test=resets and test=drops_pool.
@@ -360,4 +361,24 @@ E-5    The planned frozen table rejects  medium    The swept gates are listed  s
                                                    wiring was tried and left
                                                    violations that the router
                                                    did not clear.
+E-6    The netlist comparison that       high      The release netlist with    make eco1_diff (its proof
+       writes the ECO's patch takes two            the patch applied is        rounds in
+       nets as one where their random              proved against the patched  build/eco1/patch/diff.log),
+       signatures and leaf sets agree.             netlist before the patch    and sign-off equiv and rtl
+       On run r33 it kept                          is written: every register  on the ECO database
+       ``u_ingress.abort_pending``'s               and macro input and every
+       release cone although the fixes             output, by Yosys's
+       change its next state on rare               equivalence checker. A
+       inputs (sign-off equiv and rtl).            point that differs is
+                                                   patched and proved again.
+E-7    The detailed router of an ECO     medium    Every net that an ECO       signoff run
+       keeps the clock trunks' wide-               stage routes carries the    signoff/vcap_eco1.toml
+       wire spacing only around a net              rule eco_clearance (the     (routing)
+       that it routes under their rule.            trunks' M6 and M7 spacing
+       Nets routed next to untouched               at the default width)
+       trunk wires got the default                 while the router runs
+       spacing: 91 M6 violations on the            (flow/eco_clearance.tcl).
+       patch step of run r33, which the
+       router's own report did not
+       show.
 =====  ================================  ========  ==========================  =========================

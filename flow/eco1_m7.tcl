@@ -9,6 +9,7 @@
 # ODB is rewritten in place only when nets were routed again; on a database without such nets the
 # stage changes nothing, so running it again is harmless. CHECK_ONLY=1 only reports.
 source [file join [file dirname [info script]] wire_shapes.tcl]
+source [file join [file dirname [info script]] eco_clearance.tcl]
 
 set start_time [clock seconds]
 set report [open $::env(REPORT) w]

@@ -16,6 +16,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 source [file join [file dirname [info script]] wire_shapes.tcl]
+source [file join [file dirname [info script]] eco_clearance.tcl]
 
 proc pin_places {net} {
   set places {}
@@ -617,9 +618,11 @@ proc new_m7_nets {nets} {
   }
   return $found
 }
-# the detailed router takes its top layer from set_routing_layers, refuses a guide above it
-# (DRT-0155) and one that leaves a net's guides in pieces (DRT-0218), so for the second routing the
-# M7 guides of the release's routed nets move to M6, where they still join their neighbours
+# a second routing with the top layer at M6: the router refuses a guide above its top layer
+# (DRT-0155) and one that leaves a net's guides in pieces (DRT-0218), so the M7 guides of the
+# release's routed nets move to M6, where they still join their neighbours. set_routing_layers
+# reaches the router only in a session where it has not yet run (run r33: 10 nets still took M7 in
+# this second routing); the stage eco1_m7 routes such nets again in a session of its own.
 set m7_nets [new_m7_nets $rerouted]
 if {[llength $m7_nets]} {
   foreach net $m7_nets {

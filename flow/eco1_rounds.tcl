@@ -25,4 +25,7 @@ proc repair_design {args} {
   uplevel 1 [list repair_design_routed {*}$args]
 }
 
+# every net that the rounds route keeps the clock trunks' spacing (flow/eco_clearance.tcl)
+source [file join [file dirname [info script]] eco_clearance.tcl]
+
 source [file join [file dirname [info script]] eco.tcl]
