@@ -168,7 +168,8 @@ eco1_place: eco1_diff
 eco1: eco1_place
 	$(STAGE) $(STAMPS)/eco1 $(ECO1_RESULTS)/5_route.odb \
 	  "$(call ECO_ROUNDS,$(ECO1_RESULTS),$(ECO1_ORFS),$(ECO1_PATCH_RESULTS),$(ECO1_SYNTH),flow/eco1_rounds.tcl)" \
-	  $(STAMPS)/eco1_place flow/config.mk flow/eco.tcl flow/eco1_rounds.tcl flow/eco_clearance.tcl scripts/eco_parasitics.tcl \
+	  $(STAMPS)/eco1_place flow/config.mk flow/eco.tcl flow/eco1_rounds.tcl flow/eco_clearance.tcl flow/wire_shapes.tcl \
+	  scripts/eco_parasitics.tcl \
 	  scripts/eco_slew.tcl scripts/measure_common.tcl constraints/vcap_flow.sdc constraints/vcap_func.sdc
 
 # nets that the patch step's or the rounds' detailed routing took onto M7 are routed again in a session

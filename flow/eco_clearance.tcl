@@ -3,9 +3,13 @@
 # M7). On a routed database the detailed router keeps that spacing only around a net that it routes
 # under the rule; a net that it routes next to an untouched trunk wire gets the default spacing, and
 # its own DRC report shows nothing (run r33: 91 M6 spacing violations to trunk nets, found only by
-# sign-off's routing check). So every net that the router is about to route, each net without a wire
-# and without a rule of its own, routes under eco_clearance, the trunk's spacing at the default width,
-# and gets the default rule back once the router is done. Sourcing this file wraps detailed_route.
+# sign-off's routing check). So each net that the router is about to route (a net without a wire and
+# without a rule of its own) and whose global route reaches M6 or M7 routes under eco_clearance, the
+# trunks' spacing at the default width, and gets the default rule back once the router is done. The
+# rule is not given to every routed net: on run r34's patch step, with all 6,944 under it, the
+# router's first pass took 80 minutes instead of 11. A net routed without the rule that still comes
+# out with wiring on M6 or M7 is named in the log. Sourcing this file wraps detailed_route.
+source [file join [file dirname [info script]] wire_shapes.tcl]
 if {[info commands detailed_route_plain] eq ""} {
   rename detailed_route detailed_route_plain
 }
@@ -21,16 +25,35 @@ proc eco_clearance_rule {} {
 proc detailed_route {args} {
   set rule [eco_clearance_rule]
   set nets {}
+  set plain {}
   foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getNonDefaultRule] eq "NULL"} {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getNonDefaultRule] ne "NULL"} continue
+    set upper 0
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] in {M6 M7}} {
+        set upper 1
+        break
+      }
+    }
+    if {$upper} {
       $net setNonDefaultRule $rule
       lappend nets $net
+    } else {
+      lappend plain $net
     }
   }
-  utl::info FLW 770 "[llength $nets] nets routed under eco_clearance"
+  utl::info FLW 770 "[llength $nets] nets routed under eco_clearance, [llength $plain] without"
   catch {uplevel 1 [list detailed_route_plain {*}$args]} message options
   foreach net $nets {
     $net setNonDefaultRule NULL
   }
+  set upper 0
+  foreach net $plain {
+    if {[$net getWire] ne "NULL" && [on_layers [wire_shapes [$net getWire]] {M6 M7}]} {
+      utl::info FLW 771 "routed onto M6 or M7 without eco_clearance: [$net getName]"
+      incr upper
+    }
+  }
+  utl::info FLW 772 "$upper nets routed without eco_clearance have wiring on M6 or M7"
   return -options $options $message
 }
