@@ -8,7 +8,7 @@ The picture is the routed design of run r29, release 1.2 (`scripts/layout_pictur
 
 **Status: signed off, release 1.2.** `make signoff` from a clean checkout built run r29: `signoff run signoff/vcap.toml` gives SIGNOFF PASS with 28 checks, every project script passes, and every project target is met, the core_clk insertion delay and skew among them (332.7 ps and 57.1 ps at SS against 350 ps and 80 ps). `signoff run signoff/vcap.toml --release` on the same database gives SIGNOFF PASS with 29 checks, the lock compared among them (`runs/r29_signoff_release.txt`), `make handoff` reads back all 13 views. On the rebuild of run r31 it gave SIGNOFF PASS with 29 checks again in runs r32 and r33 (`runs/r32_release_signoff.txt`, `runs/r33_release_signoff.txt`), at the default `-j`. Run at `-j 4` or `-j 6` beside the ECO's flow, its rtl check failed twice with over 1,300 registers unmatched, after a second read of the RTL that merges registers; alone it passed in 634 s. The run records are in `runs/README.rst`.
 
-**Release 1.3 is not cut.** Release 1.3 is release 1.2 with ECO 1 and eight fixes at the ports and in the count crossing, made on release 1.2's routed database (`eco/vcap_eco1.patch`, then `eco/vcap_eco1_fixes.patch`; `signoff/vcap_eco1.toml`). The patched RTL passes sign-off's function groups, and each fix's bench phase fails on ECO 1's RTL alone (`make eco1_fixes_before`). There is no release 1.3 database that has been through sign-off. Run r33 laid out the RTL before commit e8cbd26 and missed core_clk setup by 38.77 ps at SS behind the 15-gate Gray-to-binary conversion of LOST_PIXELS; e8cbd26 holds the counts as binary, converted ahead of the configuration unit's copies, which takes the conversion off that path. Sign-off on r33 also found a register whose next state the patch left at its release cone, and M6 spacing violations between ECO-routed nets and the clock trunks. The netlist comparison now proves its patch before layout, and nets that the ECO routes on M6 or M7 keep the trunks' spacing (`flow/eco_clearance.tcl`); `doc/design_review.rst`, rows E-6 and E-7. Run r35, the layout of e8cbd26's RTL with both, had routed its patch step clean when the session ended (81 registers and 3,891 gates added, 32 registers removed, 3,613 gates swept, 6,870 nets rerouted, 0 DRC markers, 0 antenna violations, longest scan chain 497 flops, 170.3 minutes); its repair rounds, `eco1_m7` and final stage have not run. Release 1.3's sign-off, targets and hand-off are open rows of `signoff/pending`. The documents in `doc/` describe the patched RTL of release 1.3 and say in one place how release 1.2 behaves (interface specification, section Release 1.2).
+**Release 1.3 is not cut.** Release 1.3 is release 1.2 with ECO 1 and eight fixes at the ports and in the count crossing, made on release 1.2's routed database (`eco/vcap_eco1.patch`, then `eco/vcap_eco1_fixes.patch`; `signoff/vcap_eco1.toml`). The patched RTL passes sign-off's function groups, and each fix's bench phase fails on ECO 1's RTL alone (`make eco1_fixes_before`). There is no release 1.3 database that has been through sign-off. Run r33 laid out the RTL before commit e8cbd26 and missed core_clk setup by 38.77 ps at SS behind the 15-gate Gray-to-binary conversion of LOST_PIXELS; e8cbd26 holds the counts as binary, converted ahead of the configuration unit's copies, which takes the conversion off that path. Sign-off on r33 also found a register whose next state the patch left at its release cone, and M6 spacing violations between ECO-routed nets and the clock trunks. The netlist comparison now proves its patch before layout, and nets that the ECO routes on M6 or M7 keep the trunks' spacing (`flow/eco_clearance.tcl`); `doc/design_review.rst`, rows E-6 and E-7. Run r35, the layout of e8cbd26's RTL with both, had routed its patch step clean when the session ended (81 registers and 3,891 gates added, 32 registers removed, 3,613 gates swept, 6,870 nets rerouted, 0 DRC markers, 0 antenna violations, longest scan chain 497 flops, 170.3 minutes); on that database sign-off's equiv passed and its routing check found 12 M6 spacing violations to clock trunk nets (r33: 91). Its repair rounds, `eco1_m7` and final stage have not run. Release 1.3's sign-off, targets and hand-off are open rows of `signoff/pending`. The documents in `doc/` describe the patched RTL of release 1.3 and say in one place how release 1.2 behaves (interface specification, section Release 1.2).
 
 **RTL freeze** was declared at commit 142fed9. Two RTL changes followed, each for a review finding with a bench run that failed before it (eight outstanding write bursts, and a plain valid and ready `cfg_rx`, in commit aa35fbd); `doc/design_review.rst` names them.
 
