@@ -364,7 +364,7 @@ core   After the handshake, the page pool registers, tables, frame slots, regist
        a sink register read that is being answered (interface specification, section
        Configuration during a core reset). An InfoFrame that has started on ``snk_pkt_*`` leaves
        whole and no other starts. The sink FIFO is then emptied, so a frame being shown is
-       cut as an underrun and drained up to the next FRAME_INFO word. Output frames that start
+       cut as an underrun and drained up to the next output frame start. Output frames that start
        during the reset get no frame information and are black (BLACK_NONE). After the reset
        every slot is free, so each output frame is answered with ``none`` and is black
        (BLACK_NONE) until a frame has been captured again.
@@ -373,7 +373,7 @@ mem    The AXI4 outputs drop at once and the master forgets every outstanding bu
        frames awaiting their write responses return their pages without a count. The frame
        being read is aborted, the decoder stops, the sink FIFO gets no more of it, and the
        raster sends the rest of that frame black as an underrun. That frame never writes its
-       last word, so the drain ends at the next FRAME_INFO word. Every completion count from
+       last word, so the drain ends at the next output frame start. Every completion count from
        before the reset is discarded. The reader answers the next output frame start once
        ``mem_closing_in_core`` has fallen, with the newest complete frame. That frame is shown
        if its FRAME_INFO word reaches the raster before the first active line, and is black
@@ -724,11 +724,14 @@ Replay path
 Reader
 ------
 
-At each output frame start the raster toggles ``frame_start_toggle``, which the reader
-synchronizes with three stages. The reader first waits until the decoder has popped every word
-that the reader asked for, which is when all 128 read credits are back. It then releases the
-frame that it held, and two cycles later it chooses the newest complete frame. The slot unit
-has then taken the release, so a held frame that is still the newest can be chosen again.
+Each output frame start steps ``frame_start_count``, a four-bit Gray count in the raster, which
+the reader synchronizes with three stages. The reader first waits until the decoder has popped
+every word that the reader asked for, which is when all 128 read credits are back. It then
+releases the frame that it held, and two cycles later it chooses the newest complete frame. The
+slot unit has then taken the release, so a held frame that is still the newest can be chosen
+again. The answer carries the count of the newest start that the reader has seen when it
+chooses, and it answers that start and every earlier one, so the starts that come while the
+reader waits for its credits get one answer.
 
 With a frame, the reader walks the chain through link reads and pushes read descriptors for the
 frame's words from offset 0. Read bursts are aligned to 16 words and never cross a page, and the
@@ -772,6 +775,13 @@ and is not counted.
 The decoder takes exactly two cycles per codeword, with the raw field after an escape, so a
 pixel takes six cycles and a line start adds two.
 
+The decoder sends a frame's FRAME_INFO word only while the reader has seen no later output frame
+start, and discards it otherwise. A FRAME_INFO word that answers an earlier start then has at
+most the 64 words of the sink FIFO and four words in registers ahead of it, which the raster pops
+at one per ``sink_clk`` cycle while it waits, so it leaves the sink FIFO within about 75 cycles
+of the next start. The count comes back to the same value only after 16 starts, at least 256
+cycles, because an output frame has at least 16 cycles.
+
 Reconstruct
 -----------
 
@@ -784,8 +794,8 @@ Sink FIFO kind  Contents
 0 PIXELS        [119:0] four pixels, [120] start of line, [121] end of line, [122] last word of
                 the frame
 1 PACKET        As the ingress PACKET word
-2 FRAME_INFO    [12:0] width, [25:13] height, [26] none. The first word of every output frame,
-                sent in answer to each output frame start.
+2 FRAME_INFO    [12:0] width, [25:13] height, [26] none, [30:27] output frame start count. The
+                first word of every output frame, sent in answer to each output frame start.
 ==============  ===============================================================================
 
 Raster
@@ -810,13 +820,18 @@ UNDERRUNS counts it, and the rest of the frame's words are drained. An output fr
 finds the previous frame still in its packets or pixels drains the rest of that frame too.
 Black frames carry no InfoFrames.
 
-A drain pops every word up to the frame's last word or up to a FRAME_INFO word, whichever comes
-first. The last word is popped with its frame. A FRAME_INFO word is left in the FIFO, because it
-starts the next output frame. A frame that is cut off (aborted by the reader, section Reader, or
-cut by a core or mem reset, section Outcome of each reset alone) never writes its last word, so
-its drain ends at the FRAME_INFO word that answers the next output frame start. The next output
-frame is then shown as usual if that word arrives before its first active line, and is black
-(BLACK_NONE) otherwise.
+The raster takes only the FRAME_INFO word that carries its current start count. While it waits
+for that word it pops every word that reaches the head of the FIFO, which drains the rest of the
+previous frame and every answer to an earlier start, FRAME_INFO words included. Frame
+information that comes after the first active line is drained the same way, with its frame.
+
+A drain after the frame's own FRAME_INFO word (an oversized frame, an underrun or late frame
+information) pops every word up to the frame's last word or up to the next FRAME_INFO word,
+whichever comes first. The last word is popped with its frame. A frame that is cut off (aborted
+by the reader, section Reader, or cut by a core or mem reset, section Outcome of each reset
+alone) never writes its last word, so its drain ends at the next output frame start. The next
+output frame is then shown as usual if its FRAME_INFO word arrives before its first active line,
+and is black (BLACK_NONE) otherwise.
 
 A disabled raster stops at the end of the current frame and then discards every word that
 reaches the sink FIFO.

@@ -70,15 +70,10 @@ from = ["u_write_descriptors.storage", "u_read_descriptors.storage", "u_config.u
 to = ["u_write_descriptors.buffer", "u_read_descriptors.buffer", "u_config.u_config_request.buffer", "u_config.u_config_response.buffer"]
 reason = "the read-ahead buffer loads an entry only on issue, which needs read_empty low from the synchronized write Gray pointer. The entry is written on the edge that moves that pointer and is not rewritten until the synchronized read pointer has passed it, so it is held while it is read"
 
-# gray counts and toggle
+# gray counts
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_axi_master.u_completion_count.count[7]", "u_axi_master.u_write_error_count.count[15]", "u_axi_master.u_read_error_count.count[15]"]
 reason = "top bit of a Gray count, which equals the top bit of its binary count and is loaded under the same condition, so synthesis kept one flop for both"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_raster.frame_start_toggle"]
-to = ["u_reader.u_frame_start_sync.stage"]
-reason = "output frame start as a toggle flop in sink_clk, one change a frame, synchronized with three stages into core"
