@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
   OUTLINE_TCL=$(abspath $(OUTLINE_TCL))
 STAGE = STAGE_SETTINGS="$(DONT_USE) $(VERILOG_FILES)" scripts/stage.sh
 
-.PHONY: all synth outline floorplan global_place place cts global_route route eco final eco1_src eco1_synth eco1_m7 \
+.PHONY: all synth outline floorplan global_place place cts global_route route eco final eco1_src eco1_synth eco1_m7 eco1_trunk \
   eco1_diff eco1_place eco1 eco1_final eco1_except eco1_bench_release eco1_fixes_before early place_checks check_targets \
   test signoff measure scan_shift scan_shift_selftest scan_enable_proof scan_enable_proof_selftest handoff handoff_eco1 proof model xcheck \
   reset_probe xcheck_eco1 reset_probe_eco1 reset_probe_eco1_selftest clean
@@ -163,7 +163,7 @@ eco1_place: eco1_diff
 	  "mkdir -p $(ECO1_PATCH_RESULTS) && $(ORFS) FLOW_VARIANT=eco1_patch \
 	     ECO1_START_ODB=$(abspath $(RELEASE_RESULTS))/6_final.odb ECO1_PATCH=$(abspath $(ECO1))/patch/patch.txt \
 	     run RUN_SCRIPT=$(CURDIR)/flow/eco1_patch.tcl RUN_LOG_NAME_STEM=5_4_eco1_patch" \
-	  $(STAMPS)/eco1_diff flow/config.mk flow/eco1_patch.tcl flow/wire_shapes.tcl flow/eco_clearance.tcl
+	  $(STAMPS)/eco1_diff flow/config.mk flow/eco1_patch.tcl flow/wire_shapes.tcl
 
 eco1: eco1_place
 	$(STAGE) $(STAMPS)/eco1 $(ECO1_RESULTS)/5_route.odb \
@@ -183,10 +183,20 @@ eco1_m7: eco1
 	   { tail -20 $(ECO1)/eco1_m7.log; exit 1; }; cat $(ECO1)/eco1_m7.rpt" \
 	  $(STAMPS)/eco1 $(RELEASE_STAMP) flow/eco1_m7.tcl flow/wire_shapes.tcl flow/eco_clearance.tcl
 
-eco1_final: eco1_m7
+# nets closer than the trunks' spacing to a clock trunk wire on M6 are routed again below M6, in a
+# session of their own; the database is rewritten in place only when such nets exist
+eco1_trunk: eco1_m7
+	$(STAGE) $(STAMPS)/eco1_trunk $(ECO1_RESULTS)/5_route.odb \
+	  "ODB=$(ECO1_RESULTS)/5_route.odb REPORT=$(ECO1)/eco1_trunk.rpt DRC=$(ECO1)/eco1_trunk_drc.rpt \
+	     MIN_LAYER=M2 TOP_LAYER=M5 \
+	     $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/eco1_trunk.tcl > $(ECO1)/eco1_trunk.log 2>&1 || \
+	   { tail -20 $(ECO1)/eco1_trunk.log; exit 1; }; cat $(ECO1)/eco1_trunk.rpt" \
+	  $(STAMPS)/eco1_m7 flow/eco1_trunk.tcl flow/wire_shapes.tcl flow/eco_clearance.tcl
+
+eco1_final: eco1_trunk
 	$(STAGE) $(STAMPS)/eco1_final $(ECO1_RESULTS)/6_final.gds \
 	  "$(ECO1_ORFS) do-finish do-gds" \
-	  $(STAMPS)/eco1_m7 flow/config.mk
+	  $(STAMPS)/eco1_trunk flow/config.mk
 
 # the frozen table's exceptions, from the released and the ECO database; signoff/vcap_eco1_swept.toml
 # is the committed copy, which sign-off compares with this one ([[rebuilt]])

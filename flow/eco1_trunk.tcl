@@ -1,0 +1,182 @@
+# ECO 1: clearance between ECO-routed nets and the clock trunks on M6. The trunk wires keep the LEF's
+# wide-wire spacing (CLEARANCE, 0.072 um), which the detailed router does not hold for a net that it
+# routes beside an untouched trunk wire, even under eco_clearance at a trunk wire's end (run r35's
+# patch step: 12 M6 spacing violations to clock nets in sign-off's routing check). Every signal net
+# with an M6 shape closer than CLEARANCE to an M6 shape of a clock net, corners measured diagonally,
+# is routed again in a session of its own whose top routing layer is TOP_LAYER (M5).
+# usage: ODB=routed.odb REPORT=file DRC=file MIN_LAYER=M2 TOP_LAYER=M5 [CLEARANCE=0.072]
+#        [CHECK_ONLY=1] openroad -threads N -exit flow/eco1_trunk.tcl
+# ODB is rewritten in place only when nets were routed again. CHECK_ONLY=1 only reports.
+source [file join [file dirname [info script]] wire_shapes.tcl]
+source [file join [file dirname [info script]] eco_clearance.tcl]
+
+set start_time [clock seconds]
+set report [open $::env(REPORT) w]
+proc note {text} {
+  puts $::report $text
+  puts "eco1_trunk: $text"
+}
+
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set clearance [expr {round([expr {[info exists ::env(CLEARANCE)] ? $::env(CLEARANCE) : 0.072}] * $micron)}]
+set bin_size [expr {2 * $micron}]
+set m6 [[[ord::get_db] getTech] findLayer M6]
+
+# M6 rectangles of a net's wiring, vias included. wire_shapes draws every path at the layer's
+# width, so a net with a non-default rule has its M6 wires grown to the rule's width.
+proc m6_boxes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set grow 0
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    set layer_rule [$rule getLayerRule $::m6]
+    if {$layer_rule ne "NULL"} {
+      set grow [expr {max(0, ([$layer_rule getWidth] - [$::m6 getWidth]) / 2)}]
+    }
+  }
+  set boxes {}
+  foreach shape [wire_shapes $wire] {
+    if {[lindex $shape 0] eq "box"} {
+      if {[[lindex $shape 1] getName] eq "M6"} {
+        lassign [lrange $shape 2 5] x1 y1 x2 y2
+        lappend boxes [list [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
+      }
+    } else {
+      lassign $shape kind via x y
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] eq "M6"} {
+          lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+proc clock_net {net} {
+  return [expr {[$net getSigType] eq "CLOCK"}]
+}
+
+# the clearance holds around wires of a non-default rule, the trunks', and the router keeps the
+# default spacing to the other clock wires
+proc wide_rule {net} {
+  set rule [$net getNonDefaultRule]
+  return [expr {$rule ne "NULL" && [$rule getLayerRule $::m6] ne "NULL"}]
+}
+
+# clock M6 rectangles, binned
+proc bin_clock_boxes {} {
+  set ::bins [dict create]
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || ![clock_net $net] || ![wide_rule $net]} continue
+    foreach box [m6_boxes $net] {
+      lassign $box x1 y1 x2 y2
+      for {set bx [expr {$x1 / $::bin_size}]} {$bx <= $x2 / $::bin_size} {incr bx} {
+        for {set by [expr {$y1 / $::bin_size}]} {$by <= $y2 / $::bin_size} {incr by} {
+          dict lappend ::bins $bx,$by [list [$net getName] {*}$box]
+        }
+      }
+      incr count
+    }
+  }
+  return $count
+}
+
+# signal nets with an M6 rectangle closer than the clearance to a clock one
+proc close_nets {} {
+  set found [dict create]
+  set limit [expr {$::clearance * $::clearance}]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [clock_net $net]} continue
+    foreach box [m6_boxes $net] {
+      lassign $box x1 y1 x2 y2
+      set seen {}
+      for {set bx [expr {($x1 - $::clearance) / $::bin_size}]} {$bx <= ($x2 + $::clearance) / $::bin_size} {incr bx} {
+        for {set by [expr {($y1 - $::clearance) / $::bin_size}]} {$by <= ($y2 + $::clearance) / $::bin_size} {incr by} {
+          if {![dict exists $::bins $bx,$by]} continue
+          foreach clock [dict get $::bins $bx,$by] {
+            lassign $clock name cx1 cy1 cx2 cy2
+            set dx [expr {max(0, $cx1 - $x2, $x1 - $cx2)}]
+            set dy [expr {max(0, $cy1 - $y2, $y1 - $cy2)}]
+            set gap [expr {$dx * $dx + $dy * $dy}]
+            if {$gap < $limit && ![dict exists $found [$net getName]]} {
+              dict set found [$net getName] [list $net $name [expr {sqrt($gap) / $::micron}] \
+                [expr {($x1 + $x2) / 2.0 / $::micron}] [expr {($y1 + $y2) / 2.0 / $::micron}]]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+note "clock M6 rectangles: [bin_clock_boxes], clearance [expr {double($clearance) / $micron}] um"
+set found [close_nets]
+dict for {name entry} $found {
+  lassign $entry net clock gap x y
+  note [format "closer than the clearance: %s to %s, %.3f um at %.3f %.3f" $name $clock $gap $x $y]
+}
+note "nets closer than the clearance [dict size $found]"
+if {![dict size $found] || ([info exists ::env(CHECK_ONLY)] && $::env(CHECK_ONLY))} {
+  close $report
+  exit 0
+}
+
+dict for {name entry} $found {
+  odb::dbWire_destroy [[lindex $entry 0] getWire]
+}
+
+# guides above the top layer would stop the router (DRT-0155); they move to the top layer
+set top [[[ord::get_db] getTech] findLayer $::env(TOP_LAYER)]
+set moved 0
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getRoutingLevel] > [$top getRoutingLevel]} {
+      set box [$guide getBox]
+      set congested [$guide isCongested]
+      odb::dbGuide_destroy $guide
+      odb::dbGuide_create $net $top $top $box $congested
+      incr moved
+    }
+  }
+}
+note "guides moved to $::env(TOP_LAYER): $moved"
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(TOP_LAYER) -clock $::env(MIN_LAYER)-$::env(TOP_LAYER)
+file delete $::env(DRC)
+detailed_route -output_drc $::env(DRC) -verbose 1
+
+bin_clock_boxes
+set found [close_nets]
+dict for {name entry} $found {
+  lassign $entry net clock gap x y
+  note [format "after routing, closer than the clearance: %s to %s, %.3f um at %.3f %.3f" $name $clock $gap $x $y]
+}
+set drc_markers 0
+if {[file exists $::env(DRC)]} {
+  set drc_markers [regexp -all -line {^violation type} [exec cat $::env(DRC)]]
+}
+set antenna_violations [check_antennas]
+set unrouted 0
+foreach net [$block getNets] {
+  set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && $terms > 1} {
+    incr unrouted
+  }
+}
+note "after routing: nets closer than the clearance [dict size $found], drc markers $drc_markers, antenna violations $antenna_violations, nets without wires $unrouted"
+note [format "run time %.1f min" [expr {([clock seconds] - $start_time) / 60.0}]]
+close $report
+if {[dict size $found] || $drc_markers || $antenna_violations || $unrouted} {
+  write_db [file rootname $::env(ODB)]-trunk-failed.odb
+  error "eco1_trunk: the database is not clean, see $::env(REPORT)"
+}
+write_db $::env(ODB)
