@@ -395,7 +395,8 @@ eco1_bench_release: eco1_src
 ECO1_FIX_PHASES = "replay:write address after data" "packets:InfoFrame three cycles ahead" \
   "packets:InfoFrame ninth word with the vid_vs rise" \
   "packets:InfoFrame late into the next frame" "packets:packet counts after a reset" \
-  "packets:core reset during InfoFrames" "config:short reset pulses"
+  "packets:core reset during InfoFrames" "config:short reset pulses" \
+  "replay:output frames shorter than their answer" "replay:output frames shorter than their answer, stop and restart"
 ECO1_COUNTS = write_errors read_errors lost_pixels pkt_overflow pkt_late pkt_malformed
 eco1_fixes_before: eco1_src
 	@out=$(ECO1)/fixes_before; mkdir -p $$out; \

@@ -371,14 +371,17 @@ E-6    The netlist comparison that       high      The release netlist with    m
        change its next state on rare               equivalence checker. A
        inputs (sign-off equiv and rtl).            point that differs is
                                                    patched and proved again.
-E-7    The detailed router of an ECO     medium    Every net that an ECO       signoff run
-       keeps the clock trunks' wide-               stage routes carries the    signoff/vcap_eco1.toml
-       wire spacing only around a net              rule eco_clearance (the     (routing)
-       that it routes under their rule.            trunks' M6 and M7 spacing
-       Nets routed next to untouched               at the default width)
-       trunk wires got the default                 while the router runs
-       spacing: 91 M6 violations on the            (flow/eco_clearance.tcl).
-       patch step of run r33, which the
-       router's own report did not
-       show.
+E-7    The detailed router of an ECO     medium    Stage eco1_trunk routes     make eco1_trunk (its
+       keeps the clock trunks' wide-               again below M6 every net    report lists the nets
+       wire spacing only around a net              with an M6 shape closer     found and checks again
+       that it routes under their rule.            than 0.072 um to a trunk    after routing), and
+       Nets routed next to untouched               wire, corners measured      signoff run
+       trunk wires got the default                 diagonally. The rounds and  signoff/vcap_eco1.toml
+       spacing: 91 M6 violations on the            eco1_m7 route nets whose    (routing)
+       patch step of run r33, which the            global route reaches M6 or
+       router's own report did not                 M7 under the rule
+       show. Under that rule, run r35's            eco_clearance, the trunks'
+       patch step still left 12 at                 spacing at the default
+       trunk wire ends and beside leaf             width.
+       trunk wires.
 =====  ================================  ========  ==========================  =========================

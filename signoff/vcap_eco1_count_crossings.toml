@@ -5,6 +5,6 @@ reason = "Gray-coded count held in its own flops and stepped by at most one per 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_raster.u_frame_start_count.gray"]
+from = ["u_raster.u_frame_start_count.gray", "u_raster.u_frame_start_count.count[3]"]
 to = ["u_reader.u_frame_start_sync.stage"]
-reason = "output frame start count, Gray coded in its own flops and stepped once an output frame (at least 16 sink_clk cycles), synchronized with three stages into core. A sink reset clears it while the reader takes no start (sink_closing_in_core)"
+reason = "output frame start count, Gray coded in its own flops and stepped once an output frame (at least 16 sink_clk cycles), synchronized with three stages into core. A sink reset clears it while the reader takes no start (sink_closing_in_core). Its top bit equals the top bit of the binary count, so synthesis kept one flop for both"
