@@ -226,6 +226,11 @@ A black frame has its syncs and ``snk_de`` as usual and ``snk_pix`` = 0, and no 
 sent with it. A frame is shown again at each output frame start until a newer frame completes,
 so the output frame rate does not depend on the input frame rate.
 
+Each output frame shows the frame chosen for its own start, or is black. Output frame starts
+that come while the reader waits for its previous frame's words to leave are answered once, with
+the frame chosen after the wait (section Frame slots). Frame information that answers an earlier
+start is drained with its frame and never shown, also after a stop and a restart of the raster.
+
 With RASTER_CTRL[0] = 0 the raster is stopped. ``snk_de`` and ``snk_pkt_vld`` are 0, the syncs
 are at the inactive level of the polarity bits in RASTER_CTRL, which act at once while the raster
 is stopped, and no output frame starts. Setting RASTER_CTRL[0] starts an output
@@ -634,6 +639,10 @@ ports.
   or six words.
 - A vid or mem reset cleared its Gray-coded counts in one step, so a read in the following
   cycles could return a count that was never reached.
+- The raster took the first frame information that reached it after an output frame start as
+  that start's answer. Once an answer to an earlier start was ahead of the current one, for
+  example after output frames shorter than their answer or after a stop and a quick restart,
+  every later output frame showed the frame chosen at the start before it.
 
 Reads were answered as they are in release 1.3.
 

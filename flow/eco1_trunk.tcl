@@ -1,9 +1,9 @@
-# ECO 1: clearance between ECO-routed nets and the clock trunks on M6. The trunk wires keep the LEF's
-# wide-wire spacing (CLEARANCE, 0.072 um), which the detailed router does not hold for a net that it
-# routes beside an untouched trunk wire, even under eco_clearance at a trunk wire's end (run r35's
-# patch step: 12 M6 spacing violations to clock nets in sign-off's routing check). Every signal net
-# with an M6 shape closer than CLEARANCE to an M6 shape of a clock net, corners measured diagonally,
-# is routed again in a session of its own whose top routing layer is TOP_LAYER (M5).
+# ECO 1: clearance between ECO-routed nets and the clock trunks on M6. The trunk wires need the LEF's
+# wide-wire spacing (CLEARANCE, 0.072 um), which the detailed router does not keep for a net that it
+# routes beside an untouched trunk wire, and under eco_clearance not at a trunk wire's end, while
+# its own report shows nothing. Every signal net with an M6 shape closer than CLEARANCE to an M6
+# shape of a clock net with a non-default rule, corners measured diagonally, is routed again in a
+# session of its own whose top routing layer is TOP_LAYER (M5).
 # usage: ODB=routed.odb REPORT=file DRC=file MIN_LAYER=M2 TOP_LAYER=M5 [CLEARANCE=0.072]
 #        [CHECK_ONLY=1] openroad -threads N -exit flow/eco1_trunk.tcl
 # ODB is rewritten in place only when nets were routed again. CHECK_ONLY=1 only reports.

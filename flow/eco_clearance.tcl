@@ -1,14 +1,14 @@
-# Clearance to the clock trunks for nets that an ECO routes. The trunk nets carry the non-default rule
-# clock_trunk (flow/post_cts.tcl: triple width and the LEF's wide-wire spacing of 0.072 um on M6 and
-# M7). On a routed database the detailed router keeps that spacing only around a net that it routes
-# under the rule; a net that it routes next to an untouched trunk wire gets the default spacing, and
-# its own DRC report shows nothing (run r33: 91 M6 spacing violations to trunk nets, found only by
-# sign-off's routing check). So each net that the router is about to route (a net without a wire and
-# without a rule of its own) and whose global route reaches M6 or M7 routes under eco_clearance, the
-# trunks' spacing at the default width, and gets the default rule back once the router is done. The
-# rule is not given to every routed net: on run r34's patch step, with all 6,944 under it, the
-# router's first pass took 80 minutes instead of 11. A net routed without the rule that still comes
-# out with wiring on M6 or M7 is named in the log. Sourcing this file wraps detailed_route.
+# Clearance to the clock trunks for nets that the ECO rounds and eco1_m7 route. The trunk nets carry
+# the non-default rule clock_trunk (flow/post_cts.tcl: triple width and the LEF's wide-wire spacing
+# of 0.072 um on M6 and M7). On a routed database the detailed router keeps that spacing only around
+# a net that it routes under the rule, and a net routed next to an untouched trunk wire gets the
+# default spacing while the router's own DRC report shows nothing. So each net that the router is
+# about to route (a net without a wire and without a rule of its own) and whose global route reaches
+# M6 or M7 routes under eco_clearance, the trunks' spacing at the default width, and gets the
+# default rule back once the router is done. Only those nets get it, because the rule makes the
+# router several times slower. A net routed without the rule that still comes out with wiring on M6
+# or M7 is named in the log, and stage eco1_trunk routes again every net left too close to a trunk
+# wire. Sourcing this file wraps detailed_route.
 source [file join [file dirname [info script]] wire_shapes.tcl]
 if {[info commands detailed_route_plain] eq ""} {
   rename detailed_route detailed_route_plain
