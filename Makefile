@@ -163,7 +163,7 @@ eco1_place: eco1_diff
 	  "mkdir -p $(ECO1_PATCH_RESULTS) && $(ORFS) FLOW_VARIANT=eco1_patch \
 	     ECO1_START_ODB=$(abspath $(RELEASE_RESULTS))/6_final.odb ECO1_PATCH=$(abspath $(ECO1))/patch/patch.txt \
 	     run RUN_SCRIPT=$(CURDIR)/flow/eco1_patch.tcl RUN_LOG_NAME_STEM=5_4_eco1_patch" \
-	  $(STAMPS)/eco1_diff flow/config.mk flow/eco1_patch.tcl flow/wire_shapes.tcl
+	  $(STAMPS)/eco1_diff flow/config.mk flow/eco1_patch.tcl flow/wire_shapes.tcl flow/eco_clearance.tcl
 
 eco1: eco1_place
 	$(STAGE) $(STAMPS)/eco1 $(ECO1_RESULTS)/5_route.odb \
@@ -188,7 +188,7 @@ eco1_m7: eco1
 eco1_trunk: eco1_m7
 	$(STAGE) $(STAMPS)/eco1_trunk $(ECO1_RESULTS)/5_route.odb \
 	  "ODB=$(ECO1_RESULTS)/5_route.odb REPORT=$(ECO1)/eco1_trunk.rpt DRC=$(ECO1)/eco1_trunk_drc.rpt \
-	     MIN_LAYER=M2 TOP_LAYER=M5 \
+	     MIN_LAYER=M2 TOP_LAYER=M6 \
 	     $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/eco1_trunk.tcl > $(ECO1)/eco1_trunk.log 2>&1 || \
 	   { tail -20 $(ECO1)/eco1_trunk.log; exit 1; }; cat $(ECO1)/eco1_trunk.rpt" \
 	  $(STAMPS)/eco1_m7 flow/eco1_trunk.tcl flow/wire_shapes.tcl flow/eco_clearance.tcl

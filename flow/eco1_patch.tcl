@@ -15,10 +15,8 @@ log_cmd read_db $::env(ECO1_START_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
-# no eco_clearance here: under it, run r35's first routing of the patch took 96.5 minutes instead of
-# r33's 30.9 and still left 12 nets too close to trunk wires. Stage eco1_trunk routes every such net
-# again below M6.
 source [file join [file dirname [info script]] wire_shapes.tcl]
+source [file join [file dirname [info script]] eco_clearance.tcl]
 
 proc pin_places {net} {
   set places {}

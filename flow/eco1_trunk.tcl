@@ -2,9 +2,12 @@
 # wide-wire spacing (CLEARANCE, 0.072 um), which the detailed router does not keep for a net that it
 # routes beside an untouched trunk wire, and under eco_clearance not at a trunk wire's end, while
 # its own report shows nothing. Every signal net with an M6 shape closer than CLEARANCE to an M6
-# shape of a clock net with a non-default rule, corners measured diagonally, is routed again in a
-# session of its own whose top routing layer is TOP_LAYER (M5).
-# usage: ODB=routed.odb REPORT=file DRC=file MIN_LAYER=M2 TOP_LAYER=M5 [CLEARANCE=0.072]
+# shape of a clock net with a non-default rule, corners measured diagonally, is routed again with
+# its M6 and M7 guides moved to M4 and M5 and under eco_clearance, which holds where the router
+# still takes it onto M6, up to three times in a session of its own whose top routing layer is
+# TOP_LAYER (M6). A top layer of M5 for the whole session was tried and left a neighbour that the
+# router had moved without a path (DRT-0255).
+# usage: ODB=routed.odb REPORT=file DRC=file MIN_LAYER=M2 TOP_LAYER=M6 [CLEARANCE=0.072]
 #        [CHECK_ONLY=1] openroad -threads N -exit flow/eco1_trunk.tcl
 # ODB is rewritten in place only when nets were routed again. CHECK_ONLY=1 only reports.
 source [file join [file dirname [info script]] wire_shapes.tcl]
@@ -131,34 +134,71 @@ if {![dict size $found] || ([info exists ::env(CHECK_ONLY)] && $::env(CHECK_ONLY
   exit 0
 }
 
-dict for {name entry} $found {
-  odb::dbWire_destroy [[lindex $entry 0] getWire]
-}
-
-# guides above the top layer would stop the router (DRT-0155); they move to the top layer
-set top [[[ord::get_db] getTech] findLayer $::env(TOP_LAYER)]
-set moved 0
-foreach net [$block getNets] {
+set tech [[ord::get_db] getTech]
+proc move_guides {net layers} {
+  set moved 0
   foreach guide [$net getGuides] {
-    if {[[$guide getLayer] getRoutingLevel] > [$top getRoutingLevel]} {
+    set name [[$guide getLayer] getName]
+    if {[dict exists $layers $name]} {
+      set layer [$::tech findLayer [dict get $layers $name]]
       set box [$guide getBox]
       set congested [$guide isCongested]
       odb::dbGuide_destroy $guide
-      odb::dbGuide_create $net $top $top $box $congested
+      odb::dbGuide_create $net $layer $layer $box $congested
       incr moved
     }
   }
+  return $moved
+}
+
+# each net found keeps the direction of its guides two layers down
+proc reroute_below {found} {
+  set moved 0
+  dict for {name entry} $found {
+    set net [lindex $entry 0]
+    odb::dbWire_destroy [$net getWire]
+    incr moved [move_guides $net {M6 M4 M7 M5}]
+  }
+  note "[dict size $found] nets to route, $moved guides moved below M6"
+}
+reroute_below $found
+
+# guides above the top layer would stop the router (DRT-0155); they move to the top layer
+set top [$tech findLayer $::env(TOP_LAYER)]
+set above {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > [$top getRoutingLevel]} {
+    dict set above [$layer getName] $::env(TOP_LAYER)
+  }
+}
+set moved 0
+foreach net [$block getNets] {
+  incr moved [move_guides $net $above]
 }
 note "guides moved to $::env(TOP_LAYER): $moved"
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(TOP_LAYER) -clock $::env(MIN_LAYER)-$::env(TOP_LAYER)
-file delete $::env(DRC)
-detailed_route -output_drc $::env(DRC) -verbose 1
 
-bin_clock_boxes
-set found [close_nets]
-dict for {name entry} $found {
-  lassign $entry net clock gap x y
-  note [format "after routing, closer than the clearance: %s to %s, %.3f um at %.3f %.3f" $name $clock $gap $x $y]
+file delete $::env(DRC)
+for {set attempt 1} {[dict size $found] && $attempt <= 3} {incr attempt} {
+  if {$attempt > 1} {
+    reroute_below $found
+  }
+  set rule [eco_clearance_rule]
+  dict for {name entry} $found {
+    [lindex $entry 0] setNonDefaultRule $rule
+  }
+  detailed_route -output_drc $::env(DRC) -verbose 1
+  dict for {name entry} $found {
+    [lindex $entry 0] setNonDefaultRule NULL
+  }
+
+  bin_clock_boxes
+  set found [close_nets]
+  dict for {name entry} $found {
+    lassign $entry net clock gap x y
+    note [format "after routing $attempt, closer than the clearance: %s to %s, %.3f um at %.3f %.3f" \
+      $name $clock $gap $x $y]
+  }
 }
 set drc_markers 0
 if {[file exists $::env(DRC)]} {

@@ -1,4 +1,4 @@
-# Clearance to the clock trunks for nets that the ECO rounds and eco1_m7 route. The trunk nets carry
+# Clearance to the clock trunks for nets that an ECO stage routes. The trunk nets carry
 # the non-default rule clock_trunk (flow/post_cts.tcl: triple width and the LEF's wide-wire spacing
 # of 0.072 um on M6 and M7). On a routed database the detailed router keeps that spacing only around
 # a net that it routes under the rule, and a net routed next to an untouched trunk wire gets the
