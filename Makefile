@@ -181,7 +181,7 @@ eco1_m7: eco1
 	     DRC=$(ECO1)/eco1_m7_drc.rpt MIN_LAYER=M2 TOP_LAYER=M6 \
 	     $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/eco1_m7.tcl > $(ECO1)/eco1_m7.log 2>&1 || \
 	   { tail -20 $(ECO1)/eco1_m7.log; exit 1; }; cat $(ECO1)/eco1_m7.rpt" \
-	  $(STAMPS)/eco1 $(RELEASE_STAMP) flow/eco1_m7.tcl flow/wire_shapes.tcl flow/eco_clearance.tcl
+	  $(STAMPS)/eco1 $(RELEASE_STAMP) flow/eco1_m7.tcl flow/wire_shapes.tcl flow/eco_clearance.tcl flow/route_state.tcl
 
 # nets closer than the trunks' spacing to a clock trunk wire on M6 are routed again below M6, in a
 # session of their own; the database is rewritten in place only when such nets exist
@@ -191,7 +191,7 @@ eco1_trunk: eco1_m7
 	     MIN_LAYER=M2 TOP_LAYER=M6 \
 	     $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/eco1_trunk.tcl > $(ECO1)/eco1_trunk.log 2>&1 || \
 	   { tail -20 $(ECO1)/eco1_trunk.log; exit 1; }; cat $(ECO1)/eco1_trunk.rpt" \
-	  $(STAMPS)/eco1_m7 flow/eco1_trunk.tcl flow/wire_shapes.tcl flow/eco_clearance.tcl
+	  $(STAMPS)/eco1_m7 flow/eco1_trunk.tcl flow/wire_shapes.tcl flow/eco_clearance.tcl flow/route_state.tcl
 
 eco1_final: eco1_trunk
 	$(STAGE) $(STAMPS)/eco1_final $(ECO1_RESULTS)/6_final.gds \

@@ -371,17 +371,18 @@ E-6    The netlist comparison that       high      The release netlist with    m
        change its next state on rare               equivalence checker. A
        inputs (sign-off equiv and rtl).            point that differs is
                                                    patched and proved again.
-E-7    The detailed router of an ECO     medium    Stage eco1_trunk routes     make eco1_trunk (its
-       keeps the clock trunks' wide-               again below M6 every net    report lists the nets
-       wire spacing only around a net              with an M6 shape closer     found and checks again
-       that it routes under their rule.            than 0.072 um to a trunk    after routing), and
-       Nets routed next to untouched               wire, corners measured      signoff run
-       trunk wires got the default                 diagonally. The rounds and  signoff/vcap_eco1.toml
-       spacing: 91 M6 violations on the            eco1_m7 route nets whose    (routing)
-       patch step of run r33, which the            global route reaches M6 or
-       router's own report did not                 M7 under the rule
-       show. Under that rule, run r35's            eco_clearance, the trunks'
-       patch step still left 12 at                 spacing at the default
-       trunk wire ends and beside leaf             width.
-       trunk wires.
+E-7    The detailed router of an ECO     medium    Each ECO routing step       make eco1_trunk (its
+       keeps the clock trunks' wide-               routes nets whose global    report lists the nets
+       wire spacing only around a net              route reaches M6 or M7      found and checks again
+       that it routes under their rule.            under the rule              after routing), and
+       Nets routed next to untouched               eco_clearance, the trunks'  signoff run
+       trunk wires got the default                 spacing at the default      signoff/vcap_eco1.toml
+       spacing: 91 M6 violations on the            width. Stage eco1_trunk     (routing)
+       patch step of run r33, which the            then routes again, with
+       router's own report did not                 its M6 and M7 guides moved
+       show. Under that rule, run r35's            down and under the rule,
+       patch step still left 12 at                 every net with an M6 shape
+       trunk wire ends and beside leaf             closer than 0.072 um to a
+       trunk wires.                                trunk wire, corners
+                                                   measured diagonally.
 =====  ================================  ========  ==========================  =========================

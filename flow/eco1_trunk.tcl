@@ -12,6 +12,7 @@
 # ODB is rewritten in place only when nets were routed again. CHECK_ONLY=1 only reports.
 source [file join [file dirname [info script]] wire_shapes.tcl]
 source [file join [file dirname [info script]] eco_clearance.tcl]
+source [file join [file dirname [info script]] route_state.tcl]
 
 set start_time [clock seconds]
 set report [open $::env(REPORT) w]
@@ -200,18 +201,7 @@ for {set attempt 1} {[dict size $found] && $attempt <= 3} {incr attempt} {
       $name $clock $gap $x $y]
   }
 }
-set drc_markers 0
-if {[file exists $::env(DRC)]} {
-  set drc_markers [regexp -all -line {^violation type} [exec cat $::env(DRC)]]
-}
-set antenna_violations [check_antennas]
-set unrouted 0
-foreach net [$block getNets] {
-  set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && $terms > 1} {
-    incr unrouted
-  }
-}
+lassign [route_state $::env(DRC)] drc_markers antenna_violations unrouted
 note "after routing: nets closer than the clearance [dict size $found], drc markers $drc_markers, antenna violations $antenna_violations, nets without wires $unrouted"
 note [format "run time %.1f min" [expr {([clock seconds] - $start_time) / 60.0}]]
 close $report

@@ -1,0 +1,17 @@
+# DRC markers in a router report, antenna violations and nets left without wires, after an ECO
+# routing
+proc route_state {drc_report} {
+  set drc_markers 0
+  if {[file exists $drc_report]} {
+    set drc_markers [regexp -all -line {^violation type} [exec cat $drc_report]]
+  }
+  set antenna_violations [check_antennas]
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && $terms > 1} {
+      incr unrouted
+    }
+  }
+  return [list $drc_markers $antenna_violations $unrouted]
+}

@@ -8,7 +8,7 @@ The picture is the routed design of run r29, release 1.2 (`scripts/layout_pictur
 
 **Status: signed off, release 1.2.** `make signoff` from a clean checkout built run r29: `signoff run signoff/vcap.toml` gives SIGNOFF PASS with 28 checks, every project script passes, and every project target is met, the core_clk insertion delay and skew among them (332.7 ps and 57.1 ps at SS against 350 ps and 80 ps). `signoff run signoff/vcap.toml --release` on the same database gives SIGNOFF PASS with 29 checks, the lock compared among them (`runs/r29_signoff_release.txt`), `make handoff` reads back all 13 views. On the rebuild of run r31 it gave SIGNOFF PASS with 29 checks again in runs r32 and r33 (`runs/r32_release_signoff.txt`, `runs/r33_release_signoff.txt`), at the default `-j`. Run at `-j 4` or `-j 6` beside the ECO's flow, its rtl check failed twice with over 1,300 registers unmatched, after a second read of the RTL that merges registers; alone it passed in 634 s. The run records are in `runs/README.rst`.
 
-**Release 1.3 is not cut.** Release 1.3 is release 1.2 with ECO 1 and nine fixes at the ports, in the count crossing and in the replay, made on release 1.2's routed database (`eco/vcap_eco1.patch`, then `eco/vcap_eco1_fixes.patch`; `signoff/vcap_eco1.toml`). The patched RTL of commit d69f99d passes sign-off's function groups (19 of 19 bench runs, 97.4% of lines and 96.6% of branches, mutants 29 of 30 and 16 of 20 in control logic), and each fix's bench phase fails on ECO 1's RTL alone (`make eco1_fixes_before`). The four control survivors are the allocator's `tag_tail_q` reset (92), the reconstruct's `above_needed` read condition (94), the packer's `is_packet` select of `packet_data_q` (104) and the raster's drain pop with its FRAME_INFO term stuck at 1 (106). No run can tell 106 from the design, because no FRAME_INFO word reaches the head of the sink FIFO during a drain: earlier answers leave ahead of the one taken, and a later one comes only after the next output frame start, which ends the drain. That reasoning is not proved, and no better test was written for the other three this session. There is no release 1.3 database that has been through sign-off. Run r36, the first layout of this RTL, routed its patch step without the trunk clearance rule and stopped with 2,224 routing violations after the router had twice lost a pin's access point (DRT-1231). Run r37 lays it out again with the rule (`runs/README.rst`, r36 and r37). Release 1.3's sign-off, targets and hand-off are open rows of `signoff/pending`. The documents in `doc/` describe the patched RTL of release 1.3 and say in one place how release 1.2 behaves (interface specification, section Release 1.2).
+**Release 1.3 is not cut.** Release 1.3 is release 1.2 with ECO 1 and nine fixes at the ports, in the count crossing and in the replay, made on release 1.2's routed database (`eco/vcap_eco1.patch`, then `eco/vcap_eco1_fixes.patch`; `signoff/vcap_eco1.toml`). The patched RTL of commit d69f99d passes sign-off's function groups (19 of 19 bench runs, 97.4% of lines and 96.6% of branches, mutants 29 of 30 and 16 of 20 in control logic), and each fix's bench phase fails on ECO 1's RTL alone (`make eco1_fixes_before`). The four control survivors are the allocator's `tag_tail_q` reset (92), the reconstruct's `above_needed` read condition (94), the packer's `is_packet` select of `packet_data_q` (104) and the raster's drain pop with its FRAME_INFO term stuck at 1 (106). No run can tell 106 from the design, because no FRAME_INFO word reaches the head of the sink FIFO during a drain: earlier answers leave ahead of the one taken, and a later one comes only after the next output frame start, which ends the drain. That reasoning is not proved, and no better test was written for the other three this session. There is no release 1.3 database that has been through sign-off. Run r36, the first layout of this RTL, routed its patch step without the trunk clearance rule and stopped with 2,224 routing violations after the router had twice lost a pin's access point (DRT-1231). Run r37 laid it out again with the rule and stopped on the same pin, so the stop comes from this patch, not from leaving out the rule (`runs/README.rst`, r36 and r37). Stage `eco1_trunk` took all 12 trunk spacing violations off run r35's patch database, and sign-off's routing check then passed every item. Release 1.3's sign-off, targets and hand-off are open rows of `signoff/pending`. The documents in `doc/` describe the patched RTL of release 1.3 and say in one place how release 1.2 behaves (interface specification, section Release 1.2).
 
 **RTL freeze** was declared at commit 142fed9. Two RTL changes followed, each for a review finding with a bench run that failed before it (eight outstanding write bursts, and a plain valid and ready `cfg_rx`, in commit aa35fbd); `doc/design_review.rst` names them.
 
