@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 STAGE = STAGE_SETTINGS="$(DONT_USE) $(VERILOG_FILES)" scripts/stage.sh
 
 .PHONY: all synth outline floorplan global_place place cts global_route route eco final eco1_src eco1_synth eco1_m7 eco1_trunk \
-  eco1_diff eco1_place eco1 eco1_final eco1_except eco1_bench_release eco1_fixes_before early place_checks check_targets \
+  eco1_diff eco1_patch eco1_place eco1 eco1_final eco1_except eco1_bench_release eco1_fixes_before early place_checks check_targets \
   test signoff measure scan_shift scan_shift_selftest scan_enable_proof scan_enable_proof_selftest handoff handoff_eco1 proof model xcheck \
   reset_probe xcheck_eco1 reset_probe_eco1 reset_probe_eco1_selftest clean
 
@@ -158,19 +158,35 @@ eco1_diff: eco1_synth
 	  $(STAMPS)/eco1_synth $(STAMPS)/synth $(RELEASE_STAMP) scripts/eco1_netlist_json.sh scripts/eco1_db_cells.tcl \
 	  scripts/eco1_netlist_diff.py
 
-eco1_place: eco1_diff
+eco1_patch: eco1_diff
+	$(STAGE) $(STAMPS)/eco1_patch $(ECO1_PATCH_RESULTS)/5_4_eco1_patch-placed.odb \
+	  "mkdir -p $(ECO1_PATCH_RESULTS) && rm -f $(ECO1_PATCH_RESULTS)/5_4_eco1_patch-placed.odb \
+	     $(ECO1_PATCH_LOGS)/5_4_eco1_patch_route_*.log && \
+	   $(ORFS) FLOW_VARIANT=eco1_patch ECO1_START_ODB=$(abspath $(RELEASE_RESULTS))/6_final.odb \
+	     ECO1_PATCH=$(abspath $(ECO1))/patch/patch.txt \
+	     run RUN_SCRIPT=$(CURDIR)/flow/eco1_patch.tcl RUN_LOG_NAME_STEM=5_4_eco1_patch" \
+	  $(STAMPS)/eco1_diff flow/config.mk flow/eco1_patch.tcl flow/wire_shapes.tcl flow/eco_clearance.tcl
+
+# the patch's routing, in sessions of their own (flow/eco1_patch_route.tcl). A retry database whose
+# marker holds this stage's input key is routed on, also by a new make after a stop
+ECO1_PATCH_LOGS = $(BUILD)/logs/asap7/vcap/eco1_patch
+ECO1_ROUTE_INPUTS = $(STAMPS)/eco1_patch flow/config.mk flow/eco1_patch_route.tcl flow/eco1_no_access_pins.txt \
+  flow/wire_shapes.tcl flow/eco_clearance.tcl
+eco1_place: eco1_patch
 	$(STAGE) $(STAMPS)/eco1_place $(ECO1_PATCH_RESULTS)/5_route.odb \
-	  "mkdir -p $(ECO1_PATCH_RESULTS) && rm -f $(ECO1_PATCH_RESULTS)/5_route.odb && $(ORFS) FLOW_VARIANT=eco1_patch \
-	     ECO1_START_ODB=$(abspath $(RELEASE_RESULTS))/6_final.odb ECO1_PATCH=$(abspath $(ECO1))/patch/patch.txt \
-	     run RUN_SCRIPT=$(CURDIR)/flow/eco1_patch.tcl RUN_LOG_NAME_STEM=5_4_eco1_patch && \
-	   for session in 1 2 3 4 5 6; do \
-	     $(ORFS) FLOW_VARIANT=eco1_patch run RUN_SCRIPT=$(CURDIR)/flow/eco1_patch_route.tcl \
+	  "key=\$$(cat $(ECO1_ROUTE_INPUTS) | sha256sum | cut -c1-64) && \
+	   marker=$(ECO1_PATCH_RESULTS)/5_4_eco1_patch.retry && \
+	   { [ \"\$$(cat \$$marker 2>/dev/null)\" = \"\$$key\" ] || rm -f \$$marker; } && \
+	   rm -f $(ECO1_PATCH_RESULTS)/5_route.odb && \
+	   first=\$$((\$$(ls $(ECO1_PATCH_LOGS)/5_4_eco1_patch_route_*.log 2>/dev/null | wc -l) + 1)) && \
+	   for session in \$$(seq \$$first \$$((first + 5))); do \
+	     rm -f $(ECO1_PATCH_RESULTS)/5_4_eco1_patch.next; \
+	     $(ORFS) FLOW_VARIANT=eco1_patch ECO1_ROUTE_KEY=\$$key run RUN_SCRIPT=$(CURDIR)/flow/eco1_patch_route.tcl \
 	       RUN_LOG_NAME_STEM=5_4_eco1_patch_route_\$$session && break; \
-	     test -f $(ECO1_PATCH_RESULTS)/5_4_eco1_patch.retry || exit 1; \
-	     test \$$session -lt 6 || exit 1; \
+	     test -f $(ECO1_PATCH_RESULTS)/5_4_eco1_patch.next || exit 1; \
+	     test \$$session -lt \$$((first + 5)) || exit 1; \
 	   done" \
-	  $(STAMPS)/eco1_diff flow/config.mk flow/eco1_patch.tcl flow/eco1_patch_route.tcl flow/eco1_no_access_pins.txt \
-	  flow/wire_shapes.tcl flow/eco_clearance.tcl
+	  $(ECO1_ROUTE_INPUTS)
 
 eco1: eco1_place
 	$(STAGE) $(STAMPS)/eco1 $(ECO1_RESULTS)/5_route.odb \

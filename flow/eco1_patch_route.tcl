@@ -1,6 +1,6 @@
 # ECO 1's patch step, part two: the detailed routing of the patched database that flow/eco1_patch.tcl
 # writes, in a session of its own. It reads the retry database when an earlier session of this
-# script stopped on DRT-1231 (see below), and the placed database otherwise.
+# script ended with one (see below), and the placed database otherwise.
 source $::env(SCRIPTS_DIR)/load.tcl
 set start_time [clock seconds]
 set report [open $::env(REPORTS_DIR)/5_4_eco1_patch.rpt a]
@@ -14,9 +14,9 @@ proc note {text} {
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set retry $::env(RESULTS_DIR)/5_4_eco1_patch-retry.odb
-set resumed [file exists $::env(RESULTS_DIR)/5_4_eco1_patch.retry]
+set marker $::env(RESULTS_DIR)/5_4_eco1_patch.retry
+set resumed [file exists $marker]
 if {$resumed} {
-  file delete $::env(RESULTS_DIR)/5_4_eco1_patch.retry
   note "routing session on $retry"
   log_cmd read_db $retry
 } else {
@@ -52,7 +52,16 @@ if {![llength $rerouted]} {
 # the router can stop on a pin without access point (DRT-1231) on a net that was not touched (runs
 # r36 to r38, each in its third pass). The wires of the nets on the named pins are removed, the
 # database is written as the retry database with the marker file beside it, and the stage starts this
-# script again in a new session, at most four times in all (Makefile, eco1_place).
+# script again in a new session (Makefile, eco1_place). The marker holds the stage's input key, and it
+# stays until the routing is done, so a stage that was stopped goes on from the last retry database.
+proc write_retry {} {
+  write_db $::retry.new
+  file rename -force $::retry.new $::retry
+  set stream [open $::marker w]
+  puts $stream $::env(ECO1_ROUTE_KEY)
+  close $stream
+  close [open $::env(RESULTS_DIR)/5_4_eco1_patch.next w]
+}
 proc find_pin_net {inst_name term_name} {
   set inst [$::block findInst $inst_name]
   if {$inst eq "NULL"} {
@@ -87,8 +96,7 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco1_patch_drc.rpt -ver
 # costs only the session in which it comes.
 if {!$resumed} {
   detailed_route {*}$route_args -droute_end_iter 2
-  write_db $retry
-  close [open $::env(RESULTS_DIR)/5_4_eco1_patch.retry w]
+  write_retry
   error "eco1: first routing written after two passes, routing goes on in a new session"
 }
 
@@ -125,8 +133,7 @@ if {[catch {tee -variable route_log [list detailed_route {*}$route_args]} messag
     }
     note "rerouted after DRT-1231 in a new session: [$net getName]"
   }
-  write_db $::env(RESULTS_DIR)/5_4_eco1_patch-retry.odb
-  close [open $::env(RESULTS_DIR)/5_4_eco1_patch.retry w]
+  write_retry
   error "eco1: DRT-1231, routing goes on in a new session"
 }
 release_rule
@@ -225,6 +232,7 @@ note [format "run time %.1f min, peak memory %.1f GB" [expr {([clock seconds] - 
   [expr {$peak / 1048576.0}]]
 close $report
 write_db $::env(RESULTS_DIR)/5_route.odb
+file delete $marker $retry
 if {$drc_markers || $antenna_violations || $unrouted} {
   error "eco1: the patched database is not clean"
 }
