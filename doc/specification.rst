@@ -776,17 +776,21 @@ The decoder takes exactly two cycles per codeword, with the raw field after an e
 pixel takes six cycles and a line start adds two.
 
 The decoder sends a frame's FRAME_INFO word only while the reader has seen no later output frame
-start, and discards it otherwise. A FRAME_INFO word that answers an earlier start then has at
-most the 64 words of the sink FIFO and four words in registers ahead of it, which the raster pops
-at one per ``sink_clk`` cycle while it waits, so it leaves the sink FIFO within about 75 cycles
-of the next start. The count comes back to the same value only after 16 starts, at least 256
-cycles, because an output frame has at least 16 cycles.
+start. Otherwise it discards the word, pops the rest of the frame's words and sends none of its
+packets or pixels, because the reconstruct takes its line state from the FRAME_INFO word. A frame's
+packets and pixels wait until its FRAME_INFO word has gone or been discarded. A FRAME_INFO word
+that answers an earlier start then has at most the 64 words of the sink FIFO and four words in
+registers ahead of it. The raster pops them while it waits, at one word per two ``sink_clk``
+cycles, because the sink FIFO's read-ahead buffer holds two words, so the answer leaves the sink
+FIFO within about 140 cycles of the next start. The count comes back to the same value only after
+16 starts, at least 256 cycles, because an output frame has at least 16 cycles.
 
 Reconstruct
 -----------
 
 ``vcap_reconstruct`` applies the inverse prediction with its own decoder line buffer and writes
-the sink FIFO. It flushes on the reader's ``frame_abort``.
+the sink FIFO. Each FRAME_INFO item starts a frame at line 0, and the reconstruct flushes on the
+reader's ``frame_abort``.
 
 ==============  ===============================================================================
 Sink FIFO kind  Contents
