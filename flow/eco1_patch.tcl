@@ -334,6 +334,9 @@ proc sequential {inst} {
   return [expr {[$master isBlock] || [regexp {^(SDF|DFF|DLL|ICG|ASYNC)} [$master getName]]}]
 }
 set swept {}
+# nets are destroyed only after the incremental global route ends: a net destroyed while it is dirty
+# crashed global_route -end_incremental (SIGSEGV in updateDirtyRoutes, run r39)
+set doomed {}
 proc sweep {queue} {
   while {[llength $queue]} {
     set net [lindex $queue 0]
@@ -373,7 +376,7 @@ proc sweep {queue} {
     lappend ::swept "[$driver getName] [[$driver getMaster] getName]"
     odb::dbInst_destroy $driver
     foreach output $outputs {
-      odb::dbNet_destroy $output
+      dict set ::doomed [$output getName] $output
     }
     lappend queue {*}$inputs
   }
@@ -446,7 +449,7 @@ foreach line $patch {
   }
   odb::dbInst_destroy $flop
   foreach net $flop_outputs {
-    odb::dbNet_destroy $net
+    dict set ::doomed [$net getName] $net
   }
 }
 foreach register [lsort $removed_registers] {
@@ -557,6 +560,7 @@ set rerouted {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
+  if {[dict exists $doomed $name]} continue
   if {![dict exists $places $name] || [dict get $places $name] ne [pin_places $net]} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -570,6 +574,9 @@ foreach net [$block getNets] {
   }
 }
 global_route -end_incremental
+dict for {name net} $doomed {
+  odb::dbNet_destroy $net
+}
 
 # the detailed routing runs in sessions of its own (flow/eco1_patch_route.tcl): in this session, after
 # a stop on DRT-1231, the router's retry stayed at 2,224 violations (run r36), while a fresh session
