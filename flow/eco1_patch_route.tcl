@@ -90,36 +90,16 @@ if {!$resumed} {
 }
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco1_patch_drc.rpt -verbose 1]
-
-# The first session routes the patch's nets in two passes, which rip up no routed release net, and
-# writes them. The router writes its wires only when it finishes, so a later stop on DRT-1231 then
-# costs only the session in which it comes.
-if {!$resumed} {
-  detailed_route {*}$route_args -droute_end_iter 2
-  write_retry
-  error "eco1: first routing written after two passes, routing goes on in a new session"
-}
-
-# the patch's nets keep their wires from here on, so those that reach M6 or M7 take eco_clearance
-# by hand
 set cleared {}
-foreach net $rerouted {
-  if {[$net getNonDefaultRule] ne "NULL"} continue
-  foreach guide [$net getGuides] {
-    if {[[$guide getLayer] getName] in {M6 M7}} {
-      $net setNonDefaultRule [eco_clearance_rule]
-      lappend cleared $net
-      break
-    }
-  }
-}
-note "routing session: [llength $cleared] of the patch's nets under eco_clearance"
 proc release_rule {} {
   foreach net $::cleared {
     $net setNonDefaultRule NULL
   }
 }
-if {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
+proc route_or_retry {args} {
+  if {![catch {tee -variable route_log [list detailed_route {*}$::route_args {*}$args]} message]} {
+    return
+  }
   release_rule
   set pins [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $route_log]
   if {$message ne "DRT-1231" || $pins eq ""} {
@@ -136,6 +116,30 @@ if {[catch {tee -variable route_log [list detailed_route {*}$route_args]} messag
   write_retry
   error "eco1: DRT-1231, routing goes on in a new session"
 }
+
+# The first session routes the patch's nets in two passes (iterations 0 and 1), which rip up no
+# routed release net, and writes them. The router writes its wires only when it finishes, so a later
+# stop on DRT-1231 then costs only the session in which it comes.
+if {!$resumed} {
+  route_or_retry -droute_end_iter 1
+  write_retry
+  error "eco1: first routing written after two passes, routing goes on in a new session"
+}
+
+# the patch's nets keep their wires from here on, so those that reach M6 or M7 take eco_clearance
+# by hand
+foreach net $rerouted {
+  if {[$net getNonDefaultRule] ne "NULL"} continue
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] in {M6 M7}} {
+      $net setNonDefaultRule [eco_clearance_rule]
+      lappend cleared $net
+      break
+    }
+  }
+}
+note "routing session: [llength $cleared] of the patch's nets under eco_clearance"
+route_or_retry
 release_rule
 
 proc m7_shapes {net} {
